@@ -1,0 +1,58 @@
+#!/bin/bash
+# four_state.sh LEVEL OUT [FILE...]: four-state reset run of LEVEL from an
+# unknown start; each FILE stands in for the RTL file of the same name
+set -uo pipefail
+level=$1
+out=$2
+shift 2
+design=designs/$level.json
+cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+for input in "$design" "$cells" tb/reset/reset_x_tb.sv "$@"; do
+    if [ ! -f "$input" ]; then
+        echo "four_state_$level fail: $input is missing"
+        exit 1
+    fi
+done
+rm -rf "$out"
+mkdir -p "$out"
+
+# file list: the level's RTL with any stand-ins, its SRAM models, the clock gate cell
+python3 - "$design" "$out/files.f" "$@" <<'PYTHON'
+import json
+import os
+import sys
+design = json.load(open(sys.argv[1]))
+stand_ins = {os.path.basename(path): path for path in sys.argv[3:]}
+files = [stand_ins.pop(os.path.basename(path), path) for path in design["files"]]
+if stand_ins:
+    sys.exit("no RTL file to stand in for: " + " ".join(stand_ins.values()))
+files += ["models/%s.sv" % macro for macro in design["macros"] if os.path.isfile("models/%s.sv" % macro)]
+files.append("tb/reset/reset_x_tb.sv")
+open(sys.argv[2], "w").write("\n".join(files) + "\n")
+PYTHON
+[ $? -eq 0 ] || { echo "four_state_$level fail: no file list"; exit 1; }
+
+options="--top reset_x_tb --seed 1 --threads 2 --build-threads 2 -nospecify -v $cells"
+if [ "$level" = bwm_quadrant ]; then
+    options="$options -D PARTITION"
+fi
+echo "poppy sim -f $out/files.f $options" > "$out/command"
+
+limit=${FOUR_STATE_SECONDS:-900}
+start=$(date +%s)
+timeout "$limit" poppy sim -f "$out/files.f" $options > "$out/run.log" 2>&1
+status=$?
+seconds=$(( $(date +%s) - start ))
+
+grep -E "^reset_|^RESET X" "$out/run.log"
+echo "reset_seconds $seconds"
+if [ $status -eq 0 ] && ! grep -q "^RESET X PASS" "$out/run.log"; then
+    status=1
+fi
+if [ $status -ne 0 ]; then
+    grep -m 10 -E "^ERROR|^FATAL|: error:|: fatal:" "$out/run.log"
+    echo "four_state_$level fail (exit $status)"
+    exit 1
+fi
+echo "four_state_$level pass"
