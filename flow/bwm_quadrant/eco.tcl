@@ -20,4 +20,6 @@ global_connect
 
 save_stage eco def verilog
 write_def $build/final.def
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/final.spef
 report_stage eco

@@ -21,6 +21,8 @@ filler_placement [filler_cells]
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+# The database and DEF are written before extraction, which drops the
+# router's patches.
 save_stage route def verilog
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 report_stage route
