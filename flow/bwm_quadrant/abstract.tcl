@@ -22,6 +22,14 @@ if {$stage in {route eco}} {
 }
 
 write_timing_model -corner $corner -library_name ${block}_$corner $build/${block}_$corner.lib
+
+# The mean clock latency of the partition's registers from its clk port,
+# which the top adds to the arrival at each copy's clk pin when it
+# balances its tree (the timing view carries only the shortest and longest
+# path).
+set latency [open $build/${block}_$corner.latency w]
+puts $latency "mean_latency_ps [format %.1f [expr {[mean_clock_arrival clk $corner] - [get_property [get_ports clk] arrival_max_rise]}]]"
+close $latency
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$block.lef
 }

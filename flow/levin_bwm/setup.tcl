@@ -18,6 +18,17 @@ set macro_channel 14.0
 set macro_halo {1.08 0.54}
 set partition_halo {0.54 0.54}
 
+# clock tree
+# Skew bound of the top's own registers, ps.  The tree builder keeps back
+# about 70 ps for legalizing and routing, so a bound below that is spent
+# before the tree is built and then ignored.
+set max_skew 90
+# Partition clock pins are delayed in steps of one buffer, each about
+# 25 ps at the slow corner.
+set balance_buffer BUFx4_ASAP7_75t_R
+set balance_step 25.0
+set balance_limit 12
+
 # scan
 set scan_exclude {*reset_sync/* *u_sync/stage0*}
 # The divider is bypassed in shift, so the AXI flops shift on clk and share
