@@ -14,10 +14,12 @@ set core [at_mean_arrival clk]
 # descriptor lanes
 # The top's pin budgets (410 ps in, 360 ps out) plus 40 ps for the top's
 # port buffer and at most 12 um of channel wire at the slow aged corner.
+# Inputs are narrowed by a further 30 ps late and 40 ps early, which the
+# derates of the top's tree above the clock pin take from a lane path.
 set lane_inputs [get_ports {ing_valid[*] ing_desc[*]}]
 set lane_outputs [get_ports {ing_ready[*] vrd_valid[*] vrd_admit[*] vrd_cause[*] vrd_priority[*] vrd_desc[*]}]
-set_input_delay {*}$core -max 450 $lane_inputs
-set_input_delay {*}$core -min 0 $lane_inputs
+set_input_delay {*}$core -max 480 $lane_inputs
+set_input_delay {*}$core -min -40 $lane_inputs
 set_output_delay {*}$core -max 400 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs
 

@@ -195,9 +195,16 @@ period or 30 ps). At the top:
   401 ps from the output register through the east channel to the pin.
 
 The partition's own budgets are the top's widened by 40 ps for the top's
-port buffer and up to 12 um of channel wire (450 ps in, 400 ps out). The
-broadcast and read-back ports of the partition are register to register
-across the top's stages.
+port buffer and up to 12 um of channel wire (400 ps out). Its lane inputs
+are narrowed on both sides instead (480 ps late, -40 ps early), so that the
+partition keeps about 30 ps of setup and 40 ps of hold in hand at each
+lane pin. The top's tree above a partition's clock pin is about 270 ps at
+the slow aged corner, and its 5% early and 10.25% late derates take about
+40 ps each way from a lane path, because the budget's reference register
+shares no clock path with the partition for pessimism removal (run R2 in
+the run table: -25 ps of hold and +1.5 ps of setup at the same pins with
+the budgets of 450 ps and 0). The broadcast and read-back ports of the
+partition are register to register across the top's stages.
 
 The AXI ports count from the ``axi_aclk`` pin instead. They have 1.818 -
 0.9 - 0.027 = 0.891 ns, less the difference between the forwarded clock's

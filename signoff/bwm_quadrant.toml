@@ -25,7 +25,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "ing_*"
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
