@@ -13,11 +13,12 @@ DESIGN_JSON_bwm_quadrant := designs/bwm_quadrant.json
 DESIGN_JSON_levin_bwm := designs/levin_bwm.json
 HARDENED_levin_bwm := $(PARTITIONS)
 
-# The view that the top takes of each partition.  A view from before the
-# clock tree puts every flop's clock pin on the partition's clk port, which
-# the top's tree cannot drive, so the earliest usable stage is cts.  Views
-# from before routing are estimates.
-ABSTRACT_STAGE ?= cts
+# The view that the top takes of each partition: the routed and repaired
+# database, so that the top's tree is balanced against the clock latency
+# of the finished partition.  A view from before the clock tree puts every
+# flop's clock pin on the partition's clk port, which the top's tree cannot
+# drive; one from the tree alone (cts) is an estimate.
+ABSTRACT_STAGE ?= eco
 VIEW_CORNERS := slow typical fast
 
 KIT := $(BUILD)/kit/manifest.tsv
@@ -78,7 +79,7 @@ $(call synthesis_rules,$(1))
 $(call stage_rules,$(1),floorplan,$(BUILD)/$(1)/synth.v $(foreach block,$(HARDENED_$(1)),$(BUILD)/$(block)/$(block).lef))
 $(call stage_rules,$(1),pdn,$(BUILD)/$(1)/floorplan.odb)
 $(call stage_rules,$(1),place,$(BUILD)/$(1)/pdn.odb)
-$(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb)
+$(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb $(foreach block,$(HARDENED_$(1)),$(BUILD)/$(block)/$(block)_slow.latency))
 $(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb)
 $(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb)
 
@@ -105,7 +106,8 @@ $(BUILD)/$(1)/abstract.sum: flow/$(1)/abstract.tcl flow/$(1)/setup.tcl $(FLOW_SC
 		$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb FORCE
 	$$(update_sum)
 
-$(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) &: $(BUILD)/$(1)/abstract.sum
+$(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).latency) &: \
+		$(BUILD)/$(1)/abstract.sum
 	$$(foreach corner,$(VIEW_CORNERS),VIEW_STAGE=$(ABSTRACT_STAGE) VIEW_CORNER=$$(corner) VIEW_WITHOUT_DRIVERS=1 \
 		$(PLACE_AND_ROUTE) flow/$(1)/abstract.tcl > $(BUILD)/$(1)/abstract.$$(corner).log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/abstract.$$(corner).log; exit 1; };)
@@ -115,3 +117,29 @@ abstract-$(1): $(BUILD)/$(1)/$(1).lef
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+# GDS of each level from its final DEF: the kit's cell layouts and, at the
+# top, the partitions' own GDS merged in.  The SRAMs have no layout in the
+# kit and stay empty cells.
+CELL_GDS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+CELL_LEFS = $(BUILD)/kit/lef/asap7_tech.lef $(foreach flavor,L R SL,$(BUILD)/kit/lef/asap7sc7p5t_28_$(flavor).lef) \
+	$(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 fakeram_256x64,$(BUILD)/kit/lef/$(macro).lef)
+
+define gds_rules
+$(BUILD)/$(1)/gds.sum: scripts/gds.py $(BUILD)/$(1)/eco.odb $(KIT) \
+		$(foreach block,$(HARDENED_$(1)),$(BUILD)/$(block)/final.gds) FORCE
+	$$(update_sum)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
+	klayout -zz -r scripts/gds.py -rd design=$(1) -rd def=$(BUILD)/$(1)/final.def \
+		-rd lefs="$(CELL_LEFS) $(foreach block,$(HARDENED_$(1)),$(BUILD)/$(block)/$(block).lef)" \
+		-rd gds="$(CELL_GDS) $(foreach block,$(HARDENED_$(1)),$(BUILD)/$(block)/final.gds)" \
+		-rd empty="fakeram_.*|fakeregfile_.*" -rd out=$$@ > $(BUILD)/$(1)/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	tail -2 $(BUILD)/$(1)/gds.log
+
+.PHONY: gds-$(1)
+gds-$(1): $(BUILD)/$(1)/final.gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
