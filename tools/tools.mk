@@ -19,4 +19,10 @@ PROVE_EQUAL = eqcheck --config
 # equivalence of a level's netlist to its RTL: level, netlist, synthesis stages, output folder
 PROVE_LEVEL = tools/equivalence.sh
 
+# scan shift: level, netlist, output folder, then partition netlists
+SCAN_SHIFT = tools/scan_shift.sh
+
+# four-state reset run: level, output folder, then stand-in RTL files
+FOUR_STATE = tools/four_state.sh
+
 endif
