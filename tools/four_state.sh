@@ -11,7 +11,7 @@ cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc
 for input in "$design" "$cells" tb/reset/reset_x_tb.sv "$@"; do
     if [ ! -f "$input" ]; then
         echo "four_state_$level fail: $input is missing"
-        exit 1
+        exit 2
     fi
 done
 rm -rf "$out"
@@ -31,7 +31,7 @@ files += ["models/%s.sv" % macro for macro in design["macros"] if os.path.isfile
 files.append("tb/reset/reset_x_tb.sv")
 open(sys.argv[2], "w").write("\n".join(files) + "\n")
 PYTHON
-[ $? -eq 0 ] || { echo "four_state_$level fail: no file list"; exit 1; }
+[ $? -eq 0 ] || { echo "four_state_$level fail: no file list"; exit 2; }
 
 options="--top reset_x_tb --seed 1 --threads 2 --build-threads 2 -nospecify -v $cells"
 if [ "$level" = bwm_quadrant ]; then
@@ -50,9 +50,13 @@ echo "reset_seconds $seconds"
 if [ $status -eq 0 ] && ! grep -q "^RESET X PASS" "$out/run.log"; then
     status=1
 fi
+# exit 1 for unknown outputs that the run measured, 2 for a run that could not finish
 if [ $status -ne 0 ]; then
     grep -m 10 -E "^ERROR|^FATAL|: error:|: fatal:" "$out/run.log"
     echo "four_state_$level fail (exit $status)"
-    exit 1
+    if grep -q "RESET X FAIL" "$out/run.log"; then
+        exit 1
+    fi
+    exit 2
 fi
 echo "four_state_$level pass"
