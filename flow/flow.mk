@@ -92,8 +92,8 @@ check-$(1): $(BUILD)/$(1)/place.odb
 
 picture-$(1): $(BUILD)/$(1)/$(1).png
 
-$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/place.odb flow/picture.tcl
-	PICTURE_LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE_FILE=$$@ QT_QPA_PLATFORM=offscreen \
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/eco.odb flow/picture.tcl
+	PICTURE_LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_FILE=$$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl \
 		> $(BUILD)/$(1)/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/picture.log; exit 1)
 endef

@@ -17,4 +17,4 @@ foreach partition $blocks {
 read_def $def
 
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} $image
+    -display_option {Nets/Signal false} $image

@@ -142,6 +142,56 @@ written by ``make picture-LEVEL`` from the placed layouts of run P2.
      - 0
      - 170,039 instances with fill
      -
+   * - R2 (9e12ffa)
+     - top
+     - detailed route and ECO
+     - +1.5
+     - 0
+     - -25.0
+     - 156 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 165,460 instances with fill
+     -
+   * - R3 (7f78e43)
+     - partition
+     - clock tree
+     - +0.2
+     - 0
+     - -73.5
+     - not routed
+     - not routed
+     - 75,521 instances
+     -
+   * - R3
+     - partition
+     - detailed route and ECO
+     - +0.2
+     - 0
+     - +5.1
+     - 96 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 119,479 instances with fill
+     -
+   * - R3
+     - top
+     - clock tree
+     - +4.3
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 59,861 instances
+     -
+   * - R3
+     - top
+     - detailed route and ECO
+     - +9.3
+     - 0
+     - +6.2
+     - 156 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 167,717 instances with fill
+     -
 
 Synthesis slack (S1) is by ideal clocks and fan-out wires before any
 repair. The placed instance counts include taps, scan flops, repair buffers
@@ -155,4 +205,5 @@ Records
    trial_synthesis
    first_placement
    first_route
+   second_route
    mutants
