@@ -146,10 +146,11 @@ package bwm_model_pkg;
     endfunction
 
     // the newest value is the final one; every older value that is still
-    // live may be used expiry the deadline
+    // live, the one that was final included, may be used until the deadline
     function void change(int value, longint now, longint deadline);
       foreach (list[i]) begin
-        if (list[i].expiry >= now) list[i].expiry = max2(list[i].expiry, deadline);
+        if (list[i].expiry == NEVER) list[i].expiry = deadline;
+        else if (list[i].expiry >= now) list[i].expiry = max2(list[i].expiry, deadline);
       end
       list.push_back('{value: value, from: now, expiry: NEVER});
     endfunction
