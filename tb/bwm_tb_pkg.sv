@@ -613,19 +613,23 @@ package bwm_tb_pkg;
     endtask
 
     task refill_body(int first_lane);
+      int table_ports[4] = '{2, 7, 8, 9};
       int flow_port[4];
       int flow_rate[4];
       int gap;
       longint start;
-      // a multiple of 3 at L 3, and weights that saturate at 4/L for L 2 and 1
-      set_weight(7, 3 * $urandom_range(21845, 1), $urandom_range(4095));
+      // a multiple of 3 at L 3, weights that saturate at 4/L for L 2 and 1,
+      // and at L 3 in the epoch run every weight bit set on port 7 and clear
+      // on port 2, whose reciprocal saturates
+      set_weight(2, 65535, 0);
+      set_weight(7, 3 * $urandom_range(21845, 1), 4095);
       set_weight(8, $urandom_range(65535, 32768), $urandom_range(4095));
       set_weight(9, $urandom_range(65535, 16384), $urandom_range(4095));
       settle();
-      for (int p = 7; p <= 9; p++) begin
+      foreach (table_ports[i]) begin
         bit [63:0] entry;
-        rd_check(REG_PORT_RATE + 20'(4 * p));
-        qacc_read($urandom_range(N - 1, first_lane), 1, p, entry);
+        rd_check(REG_PORT_RATE + 20'(4 * table_ports[i]));
+        qacc_read($urandom_range(N - 1, first_lane), 1, table_ports[i], entry);
       end
       flow_port = '{7, 8, 9, 7};
       flow_rate = '{1, 1, 3, 5};
@@ -660,24 +664,30 @@ package bwm_tb_pkg;
       refill_body(0);
     endtask
 
-    // Age flags, with one-cycle ticks. A flow gets cap 100 and rate 1 from a
-    // software write, with a stamp just ahead of the time of its check, so
-    // the refill at the check is 65,535 ticks after three boundaries and a
-    // few ticks otherwise. A second descriptor follows each three-boundary
-    // check while the flags must be clear again. Each write costs about 42
-    // cycles, so only the pairs of lane position and flow that fit before
-    // the first and second boundaries are checked, taken in turns that
-    // reach every flow once before any flow twice.
+    // Age flags, with one-cycle ticks. A software write gives a flow cap,
+    // rate 1 and a stamp just ahead of the time of its check, so a
+    // descriptor there is admitted only with an elapsed time of 65,535. A
+    // second descriptor 128 cycles later is rejected unless the flags failed
+    // to clear. Each software write costs about 42 cycles, so the writes run
+    // up to the third boundary and every final check comes after the fifth,
+    // four or three boundaries later. Pairs written before the first
+    // boundary, and in the next half epoch, are checked first before the
+    // following boundary but one, which is rejected unless the flags reached
+    // 3 too early, and that descriptor writes the stamp again. Their final
+    // check toward a port at live count 1 then has a refill of about 49,600
+    // or 33,200 quarter bytes without the flags and 65,535 with them, so it
+    // takes a length of 16,383 or 10,000 bytes and a cap of 4,096.
     localparam int AGE_CAP = 100;
     localparam int AGE_LENGTH = 400;
-    localparam int AGE_ONE = 16384 + 300;
     localparam int AGE_TWO = 32768 + 300;
-    localparam int AGE_THREE = 49152 + 400;
-    localparam int AGE_FOUR = 65536 + 400;
+    localparam int AGE_EARLY = 32768 - 120;
+    localparam int AGE_LATE = 49152 - 120;
+    localparam int AGE_FINAL = 81920 + 300;
+    localparam int AGE_EARLY_CAP = 4096;
     localparam int AGE_SECOND = 128;
 
     bit age_used[N][FLOWS];
-    int age_count[N][5];
+    int age_count[N][6];
     int age_pairs;
 
     function bit age_busy(int lane, int flow);
@@ -687,33 +697,37 @@ package bwm_tb_pkg;
       if (flow <= 3 && lane >= 4 && lane < 8) return 1;
       if (flow == 0 && lane == 0) return 1;
       if (flow <= 7 && lane >= 8) return 1;
-      if (flow >= 101 && flow <= 106) return 1;
+      if (flow >= 101 && flow <= 106 && lane < 6) return 1;
       return 0;
     endfunction
 
-    function int age_port(int lane, int flow);
-      return 32 + (lane + flow) % 32;
-    endfunction
-
-    task age_write(longint base_edge, int lane, int flow, int check, bit second);
+    // The final checks of a lane take ports 32 to 63 in turn, offset by lane
+    // position, to spread their debits over the counters of a quadrant, which
+    // refill at only 48 bytes a cycle at live count 1.
+    task age_write(longint base_edge, int lane, int flow, int first_check, int final_length);
       axi_req r;
       longint at;
+      int port;
       age_used[lane][flow] = 1;
       wr(REG_QACC_ADDR, qacc_address(lane, 0, flow, 0));
       qacc_command(1, r);
-      at = base_edge + check + age_count[lane][check / 16384]++;
-      script_at(lane, at, flow, age_port(lane, flow), AGE_LENGTH);
-      if (second) script_at(lane, at + AGE_SECOND, flow, age_port(lane, flow), AGE_LENGTH);
+      port = 32 + (8 * (lane % LANES) + age_count[lane][5]) % 32;
+      if (first_check > 0) script_at(lane, base_edge + first_check + age_count[lane][first_check / 16384]++, flow, port, AGE_LENGTH);
+      if (final_length > 0) begin
+        at = base_edge + AGE_FINAL + age_count[lane][5]++;
+        script_at(lane, at, flow, port, final_length);
+        script_at(lane, at + AGE_SECOND, flow, port, final_length);
+      end
       age_pairs++;
     endtask
 
-    // one flow of every lane for each check time
-    task age_lanes(longint base_edge, int check, bit second);
-      bucket_data(0, AGE_CAP, 1, check & 'hffff);
+    // one flow of every lane, checked after two boundaries
+    task age_lanes(longint base_edge);
+      bucket_data(0, AGE_CAP, 1, AGE_TWO & 'hffff);
       for (int l = 0; l < N; l++) begin
         for (int f = FLOWS - 1; f >= 0; f--) begin
           if (age_busy(l, f)) continue;
-          age_write(base_edge, l, f, check, second);
+          age_write(base_edge, l, f, AGE_TWO, 0);
           break;
         end
       end
@@ -721,8 +735,9 @@ package bwm_tb_pkg;
 
     // lane position i = (f + turn) mod 4, in the first quadrant whose lane
     // has the flow free
-    task age_bulk(longint base_edge, int check, longint stop_time, inout int turn, inout int flow);
-      bucket_data(0, AGE_CAP, 1, check & 'hffff);
+    task age_bulk(longint base_edge, int first_check, longint stop_time, inout int turn, inout int flow);
+      if (first_check > 0) bucket_data(0, AGE_EARLY_CAP, 1, first_check & 'hffff);
+      else bucket_data(0, AGE_CAP, 1, AGE_FINAL & 'hffff);
       while (turn < 4 && vif.cycle < base_edge + stop_time) begin
         int i;
         i = (flow + turn) % LANES;
@@ -730,7 +745,11 @@ package bwm_tb_pkg;
           int l;
           l = LANES * ((flow / LANES + k) % QUADRANTS) + i;
           if (age_busy(l, flow)) continue;
-          age_write(base_edge, l, flow, check, 1);
+          case (first_check)
+            AGE_EARLY: age_write(base_edge, l, flow, first_check, 16383);
+            AGE_LATE: age_write(base_edge, l, flow, first_check, 10000);
+            default: age_write(base_edge, l, flow, 0, AGE_LENGTH);
+          endcase
           break;
         end
         if (++flow == FLOWS) begin
@@ -782,6 +801,10 @@ package bwm_tb_pkg;
       link_set(8, 0);
       for (int s = 12; s < 16; s++) link_set(s, 0);
       refill_links();
+
+      // ports 32 to 63 at live count 1 for the age checks
+      for (int p = 32; p < PORTS; p++)
+        for (int s = 1; s < 4; s++) link_set(4 * p + s, 0);
       wait_cycles(650);
       settle();
 
@@ -811,20 +834,17 @@ package bwm_tb_pkg;
       script_at(0, base_edge + 49300, 101, 1, 16383);
       script_at(2, base_edge + 49300, 105, 2, 16383);
 
-      // age flags: writes up to each of the first two boundaries
+      // age flags: writes up to the third boundary
       age_pairs = 0;
       foreach (age_count[l, c]) age_count[l][c] = 0;
-      age_lanes(base_edge, AGE_ONE, 0);
-      age_lanes(base_edge, AGE_TWO, 0);
-      age_lanes(base_edge, AGE_FOUR, 0);
+      age_lanes(base_edge);
       turn = 0;
       flow = 0;
-      age_bulk(base_edge, AGE_THREE, 16384 - 100, turn, flow);
-      if (vif.cycle >= base_edge + 16384) fail("age writes ran past the first boundary");
-      wait_cycles(int'(base_edge + 16384 + 20 - vif.cycle));
-      age_bulk(base_edge, AGE_FOUR, 32768 - 100, turn, flow);
-      if (vif.cycle >= base_edge + 32768) fail("age writes ran past the second boundary");
-      $display("age flags: %0d pairs of lane and flow written", age_pairs);
+      age_bulk(base_edge, AGE_EARLY, 16384 - 100, turn, flow);
+      age_bulk(base_edge, AGE_LATE, 24576 - 100, turn, flow);
+      age_bulk(base_edge, 0, 49152 - 100, turn, flow);
+      if (vif.cycle >= base_edge + 49152) fail("age writes ran past the third boundary");
+      $display("age flags: %0d pairs of lane and flow written by time %0d", age_pairs, vif.cycle - base_edge);
 
       refill_body(6);
       throttle_body();
@@ -833,7 +853,7 @@ package bwm_tb_pkg;
       traffic_stop();
       throttle_sweep();
       $display("throttle sweep done at time %0d", vif.cycle - base_edge);
-      while (vif.cycle < base_edge + AGE_FOUR + 200) begin
+      while (vif.cycle < base_edge + AGE_FINAL + 400) begin
         wait_cycles(2000);
         rd_check(REG_TIME);
       end
@@ -1159,7 +1179,7 @@ package bwm_tb_pkg;
           rd_check(REG_CAPV_ACTIVE + 20'(16 * g + 4 * k));
         end
       for (int g = 0; g < 12; g++) rd_check(REG_GROUP_RATE + 20'(4 * g));
-      for (int p = 0; p < PORTS; p += 7) rd_check(REG_PORT_WEIGHT + 20'(4 * p));
+      for (int p = 0; p < PORTS; p++) rd_check(REG_PORT_WEIGHT + 20'(4 * p));
 
       // a weight written while traffic runs
       for (int p = 0; p < 8; p++) set_weight(p, $urandom_range(65535), $urandom_range(4095));
@@ -1202,6 +1222,7 @@ package bwm_tb_pkg;
         e0 = vif.cycle + 4;
         for (int i = 0; i < 4; i++) script_at(l, e0 + 3 * i, f, 3, 100);
         drain();
+        bucket_read(l, f);
         qacc_read(l, 3, 0, word);
         qacc_read(l, 3, 0, word);
         irq_check_and_clear();
@@ -1212,6 +1233,29 @@ package bwm_tb_pkg;
         drain();
         bucket_read(l, f);
       end
+
+      // a bad balance or stamp in every lane, rebuilt from the cap by one
+      // descriptor and read back; the balance is far below cap x 16
+      for (int l = 0; l < N; l++) begin
+        bucket_write(l, 56, 200, 3000, 1, stamp_now(), l % 2 ? 4'b1000 : 4'b0001);
+        script_at(l, vif.cycle + 4, 56, 3, 1000);
+        drain();
+        bucket_read(l, 56);
+      end
+      err_clear();
+
+      // a bad cap or rate in one lane of every quadrant, kept by a descriptor
+      for (int q = 0; q < QUADRANTS; q++) begin
+        int l;
+        l = LANES * q + 3 - q;
+        bucket_write(l, 57, 2000, 300, 2, stamp_now(), q % 2 ? 4'b0100 : 4'b0010);
+        script_at(l, vif.cycle + 4, 57, 3, 100);
+        drain();
+        bucket_read(l, 57);
+        qacc_read(l, 3, 0, word);
+      end
+      irq_check_and_clear();
+      err_clear();
 
       // two flows with bad caps: the first error stays in the register
       bucket_write(1, 60, 4000, 250, 10, stamp_now(), 4'b0010);
