@@ -53,14 +53,13 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n"]
-reason = "in shift the partition reset is a plain input on clk, as in functional use"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "no partition logic depends on scan mode: its reset is a plain input on clk in both modes and its clock gates take scan_en; the port keeps the partition's scan interface equal to the top's"
