@@ -37,6 +37,12 @@ core reset ends. Each clear stretches one ``axi_aclk`` period to 3 or 4
 ``clk`` periods and leaves ``axi_aclk`` in a known phase. The ``clk`` edge that is not an
 ``axi_aclk`` edge is never used to launch or sample an AXI signal.
 
+The clear at the start of a reset is found by comparing the synchronized
+reset with its value a cycle before, so it needs a known state. From
+power-up the divider runs in either phase until the clear at the end of the
+first core reset, 4 ``clk`` cycles after ``rst_n`` is first sampled high. A
+four-state simulation shows ``axi_aclk`` unknown until then.
+
 Both resets are synchronized in assertion and in release, because both
 clocks run during reset. All reset registers and the divider clear are
 driven from the synchronized signals only.
