@@ -180,11 +180,12 @@ proc behind_clock_gate {net} {
     }
 }
 
-# A macro clock pin joins the nearest of those leaves.
-proc connect_to_nearest_leaf {term leaves} {
-    set box [[$term getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# An SRAM's clock pins carry about 25 fF each, which slows a register leaf
+# past the clock transition limit.  Each gets a buffer of its own instead,
+# fed from the net above the nearest leaf, so that it arrives with the
+# registers of that leaf.
+proc connect_macro_clock {inst terms leaves buffer driver} {
+    lassign [[lindex $terms 0] getAvgXY] found x y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -193,10 +194,36 @@ proc connect_to_nearest_leaf {term leaves} {
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
+            set best_x $leaf_x
+            set best_y $leaf_y
         }
     }
     if {$best eq ""} {
-        error "no register clock leaf for [[$term getInst] getName]"
+        error "no register clock leaf for [$inst getName]"
     }
-    $term connect $best
+    set parent ""
+    foreach pin [$best getITerms] {
+        if {[$pin isOutputSignal]} {
+            set parent [[[$pin getInst] findITerm A] getNet]
+        }
+    }
+    if {$parent eq "" || $parent eq "NULL"} {
+        error "no net above the clock leaf [$best getName]"
+    }
+    # One buffer a pin, beside the leaf's driver so that the net above stays
+    # short, and the strongest driver on that net.
+    set name [plain_name $inst]
+    foreach term $terms {
+        $term connect $parent
+        set pin_name [[$term getMTerm] getName]
+        set base [regsub -all {[^A-Za-z0-9_]} $name _]_${pin_name}
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/$pin_name] -buffer_name $base \
+            -net_name $base -location [list [expr {$best_x / 1000.0}] [expr {$best_y / 1000.0}]]
+    }
+    set strongest [[ord::get_db] findMaster $driver]
+    foreach pin [$parent getITerms] {
+        if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+            [$pin getInst] swapMaster $strongest
+        }
+    }
 }

@@ -8,7 +8,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the flops.  Their clock pins are taken off the clock net here and
-# hung on the nearest leaf of the register tree once it is built.
+# given a buffer beside the register tree's leaves once it is built.
 set sram_clocks {}
 foreach inst [macro_instances] {
     if {[[$inst getMaster] getName] ni $macros} {
@@ -16,7 +16,7 @@ foreach inst [macro_instances] {
     }
     foreach term [$inst getITerms] {
         if {[[$term getMTerm] getName] in {clk rclk wclk}} {
-            dict set sram_clocks $term [$term getNet]
+            dict lappend sram_clocks $inst $term
             $term disconnect
         }
     }
@@ -27,8 +27,8 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7
 set_propagated_clock [all_clocks]
 
 set leaves [register_leaves]
-dict for {term net} $sram_clocks {
-    connect_to_nearest_leaf $term $leaves
+dict for {inst terms} $sram_clocks {
+    connect_macro_clock $inst $terms $leaves BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 }
 
 # Port budgets follow the built tree, so the constraints are read again.

@@ -11,7 +11,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -setup_margin 5 -hold_margin 5
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco.drc.txt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]

@@ -15,6 +15,14 @@ global_placement -timing_driven -routability_driven -density 0.70
 
 # port buffers, scan enable tree, slew and load
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# The forwarded AXI clock is a clock net, which repair leaves alone, so its
+# port buffer is sized here for the clock transition limit at the port load.
+foreach pin [[[[ord::get_db_block] findBTerm axi_aclk] getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+        [$pin getInst] swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

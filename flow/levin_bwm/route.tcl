@@ -11,6 +11,7 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -hold_margin 10
 detailed_placement
 global_route -start_incremental
