@@ -245,6 +245,8 @@ if {[catch {
         }
     } else {
         set order {}
+        set widest 0.0
+        set spans {}
         foreach inst $macros_found {
             set name [plain [$inst getName]]
             set box [$inst getBBox]
@@ -257,12 +259,26 @@ if {[catch {
                 }
                 set west [expr {([$box xMin] - [$die xMin]) / $units}]
                 set east [expr {([$die xMax] - [$box xMax]) / $units}]
+                set widest [expr {max($widest, $west, $east)}]
+                dict set spans $quadrant [list [$box yMin] [$box yMax]]
                 if {$west > $channel_limit || $east > $channel_limit} {
                     puts "channel_too_wide $name"
                     incr wrong
                 }
             }
         }
+        # north and south channels, and those between quadrants 0 and 1 and 2 and 3
+        if {[dict size $spans] == 4} {
+            set gaps [list [expr {[$die yMax] - [lindex [dict get $spans 0] 1]}] \
+                [expr {[lindex [dict get $spans 0] 0] - [lindex [dict get $spans 1] 1]}] \
+                [expr {[lindex [dict get $spans 2] 0] - [lindex [dict get $spans 3] 1]}] \
+                [expr {[lindex [dict get $spans 3] 0] - [$die yMin]}]]
+            foreach gap $gaps {
+                set widest [expr {max($widest, $gap / double($units))}]
+            }
+        }
+        figure channel_widest_um [format %.2f $widest]
+        require channel_widest_um [expr {$widest <= $channel_limit}]
         set by_height [lmap entry [lsort -integer -decreasing -index 1 $order] {lindex $entry 0}]
         figure partition_order [join $by_height ,]
         if {$by_height ne {0 1 2 3}} {
