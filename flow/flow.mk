@@ -84,8 +84,8 @@ $(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb)
 $(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb)
 
 .PHONY: check-$(1) picture-$(1) clock-layers-$(1)
-clock-layers-$(1): $(BUILD)/$(1)/route.odb
-	tclsh scripts/clock_layers.tcl $(1) $(BUILD)/$(1)/route.def
+clock-layers-$(1): $(BUILD)/$(1)/eco.odb
+	tclsh scripts/clock_layers.tcl $(1) $(BUILD)/$(1)/final.def
 
 check-$(1): $(BUILD)/$(1)/place.odb
 	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/place.def $(PLACE_AND_ROUTE) scripts/check_layout.tcl

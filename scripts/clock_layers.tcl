@@ -1,6 +1,7 @@
 # usage: tclsh scripts/clock_layers.tcl LEVEL ROUTED_DEF [SETUP]
 # Clock nets above the leaf level must keep at least 90% of their wire on
-# the level's trunk layers.  A leaf net reaches a flop or macro clock pin.
+# the level's trunk layers.  A leaf net reaches a sink of the tree: a flop,
+# a macro or a clock gate's clock pin.
 lassign $argv level def_file setup
 if {$setup eq ""} {
     set setup flow/$level/setup.tcl
@@ -79,7 +80,7 @@ while {[gets $channel line] >= 0} {
     foreach {whole inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} [lindex [split $net +] 0]] {
         if {[dict exists $masters $inst]} {
             set master [dict get $masters $inst]
-            if {($pin eq "CLK" && [regexp {^(DFF|SDF)} $master]) || [regexp {^fake} $master]} {
+            if {($pin eq "CLK" && [regexp {^(DFF|SDF|ICG)} $master]) || [regexp {^fake} $master]} {
                 set leaf 1
             }
         }
