@@ -181,14 +181,7 @@ if {[catch {
     }
     set untimed {}
     foreach name $unconstrained {
-        set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
-        set pin [get_pins -quiet $pattern]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $pattern]
-        }
-        if {$pin eq ""} {
-            error "unconstrained endpoint $name is not in the design"
-        }
+        set pin [find_pin $name]
         if {$name in $clock_sources} {
             continue
         }

@@ -1,3 +1,18 @@
+# A pin or port by the name that a report printed.  Timers differ in how
+# they escape brackets and dividers in a name and in a pattern, so both
+# forms are tried and names are compared without their escapes.
+proc find_pin {name} {
+    set plain [string map {\\ {}} $name]
+    foreach pattern [list $name [string map {[ \\[ ] \\] * \\* ? \\?} $name]] {
+        foreach found [concat [get_pins -quiet $pattern] [get_ports -quiet $pattern]] {
+            if {[string map {\\ {}} [get_full_name $found]] eq $plain} {
+                return $found
+            }
+        }
+    }
+    error "$name is not in the design"
+}
+
 # Driver pins of the nets that have loads but lack parasitics, whole or in
 # part.  A driver without loads is left out, since unused SRAM outputs and
 # adder carry pins are routed to nothing.
@@ -12,14 +27,7 @@ proc unannotated_nets {} {
         if {$name eq "" || [string match Found* $name]} {
             continue
         }
-        set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
-        set pin [get_pins -quiet $pattern]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $pattern]
-        }
-        if {$pin eq ""} {
-            error "unannotated driver $name is not in the design"
-        }
+        set pin [find_pin $name]
         # One step of the walk may also be a cell arc to another output, as
         # in a full adder, so only inputs and output ports count as loads.
         # Every arc is followed, since case analysis stops the timer's own.
