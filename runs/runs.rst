@@ -207,3 +207,4 @@ Records
    first_route
    second_route
    mutants
+   flat_timing
