@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=bypass",
       "+test=epoch",
+      "+test=age",
       "+test=config",
       "+test=parity",
       "+test=reset_core",

@@ -82,6 +82,7 @@
       "+test=workload",
       "+test=bypass",
       "+test=epoch",
+      "+test=age",
       "+test=config",
       "+test=parity",
       "+test=reset_core",

@@ -488,6 +488,7 @@ package bwm_tb_pkg;
 
     // same-flow distances and software slots on one lane
     task test_bypass();
+      int near_caps[2] = '{'h2AAA, 'h1555};
       longint e0;
       config_basic(1024, 4096);
 
@@ -534,6 +535,30 @@ package bwm_tb_pkg;
       wait_cycles(1500);
       traffic_stop();
       drain();
+
+      // A balance 4 quarter bytes above or below cap x 16 at rate 0, on caps
+      // of alternate bits, in every lane. The level is the cap or the balance,
+      // descriptors of the longest length take it below 65,532, and the last
+      // asks for exactly 4 more than is left.
+      foreach (near_caps[c]) begin
+        for (int delta = -4; delta <= 4; delta += 8) begin
+          int left;
+          int count;
+          left = 16 * near_caps[c] + (delta < 0 ? delta : 0);
+          count = 0;
+          while (left > 65528) begin
+            left -= 65532;
+            count++;
+          end
+          bucket_fill('1, 50, 16 * near_caps[c] + delta, near_caps[c], 0);
+          e0 = vif.cycle + 4;
+          for (int l = 0; l < N; l++) begin
+            for (int i = 0; i < count; i++) script_at(l, e0 + i, 50, 3, 16383);
+            script_at(l, e0 + 8, 50, 3, (left + 4) / 4);
+          end
+          drain();
+        end
+      end
 
       // software write of balance, cap and rate, then the flow at distance d
       bucket_write(9, 21, 4000, 250, 0, stamp_now());
@@ -690,8 +715,13 @@ package bwm_tb_pkg;
     int age_count[N][6];
     int age_pairs;
 
+    // the age run writes every pair in the quadrant two away from the one
+    // that the epoch run takes, and has no other cases
+    int age_offset = 0;
+
     function bit age_busy(int lane, int flow);
       if (age_used[lane][flow]) return 1;
+      if (test == "age") return 0;
       if (flow == 1) return 1;
       if (flow >= 20 && flow <= 23 && lane >= 6) return 1;
       if (flow <= 3 && lane >= 4 && lane < 8) return 1;
@@ -743,7 +773,7 @@ package bwm_tb_pkg;
         i = (flow + turn) % LANES;
         for (int k = 0; k < QUADRANTS; k++) begin
           int l;
-          l = LANES * ((flow / LANES + k) % QUADRANTS) + i;
+          l = LANES * ((flow / LANES + k + age_offset) % QUADRANTS) + i;
           if (age_busy(l, flow)) continue;
           case (first_check)
             AGE_EARLY: age_write(base_edge, l, flow, first_check, 16383);
@@ -929,6 +959,30 @@ package bwm_tb_pkg;
       wait_cycles(1500);
       qacc_read(8, 2, 10, data);
       if (data[26:0] !== 27'h3ffffff) fail($sformatf("throttle counter %h did not saturate at its ceiling", data[26:0]));
+    endtask
+
+    task test_age();
+      longint base_edge;
+      int turn;
+      int flow;
+      wr(REG_TICK_DIV, 1);
+      core_reset(32);
+      wait_ready();
+      wait_core_ok();
+      set_capv(0, '1);
+      wr(REG_GROUP_RATE + 0, 65535);
+      wr(REG_COMMAND, 1);
+      settle();
+      base_edge = model.k0;
+      age_pairs = 0;
+      foreach (age_count[l, c]) age_count[l][c] = 0;
+      age_offset = 2;
+      turn = 0;
+      flow = 0;
+      age_bulk(base_edge, 0, 49152 - 100, turn, flow);
+      $display("age flags: %0d pairs of lane and flow written by time %0d", age_pairs, vif.cycle - base_edge);
+      while (vif.cycle < base_edge + AGE_FINAL + 400) wait_cycles(1000);
+      drain();
     endtask
 
     task test_throttle();
@@ -1244,7 +1298,8 @@ package bwm_tb_pkg;
       end
       err_clear();
 
-      // a bad cap or rate in one lane of every quadrant, kept by a descriptor
+      // a bad cap or rate in one lane of every quadrant, kept by a
+      // descriptor; each quadrant's report must set IRQ_STATUS bit 0 alone
       for (int q = 0; q < QUADRANTS; q++) begin
         int l;
         l = LANES * q + 3 - q;
@@ -1253,8 +1308,8 @@ package bwm_tb_pkg;
         drain();
         bucket_read(l, 57);
         qacc_read(l, 3, 0, word);
+        irq_check_and_clear();
       end
-      irq_check_and_clear();
       err_clear();
 
       // two flows with bad caps: the first error stays in the register
@@ -1596,6 +1651,7 @@ package bwm_tb_pkg;
         "epoch": test_epoch();
         "throttle": test_throttle();
         "sublink": test_sublink();
+        "age": test_age();
         "config": test_config();
         "parity": test_parity();
         "reset_core": test_reset_core();
