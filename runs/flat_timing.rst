@@ -88,6 +88,10 @@ those of the two reset synchronizers, which only the maximum delay bounds,
 and the forwarded clock port ``axi_aclk``. Each of them has a slack or is
 the source of a clock, so none is counted as untimed.
 
+The same script run in OpenSTA (``sta``) on the same copies, func at the
+slow corner, gave setup +4.9 ps, hold +24.0 ps, no failing endpoint, no net
+without parasitics and the same 259 unconstrained endpoints, in 10 minutes.
+
 Clock report
 ------------
 
