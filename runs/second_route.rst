@@ -6,7 +6,11 @@ its clock tree was balanced against the partitions, and R3 also rebuilt the
 partition with narrower lane input budgets. Both ran with 8 threads
 (``make THREADS=8 eco-LEVEL gds-LEVEL``). The partition took about 6 minutes
 from synthesis to GDS, the top about 4. Figures are the flow's own at the
-slow aged corner with extracted parasitics after the ECO stage.
+slow aged corner after the ECO stage. They rest on placement estimates of
+the wires, not on the extraction that the stage made: the router's timer
+takes an extraction only through SPEF, which the stage did not read back
+(seen in the flat timing run). The partition's views in R2 and R3 were
+written the same way, without wire delay.
 
 Top clock tree (R2)
 -------------------
