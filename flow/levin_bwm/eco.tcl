@@ -8,7 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # one round of repair on extracted wires, then the touched nets again
+# The timer takes an extraction only through SPEF, so it is read back.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/eco_start.spef
+read_spef $build/eco_start.spef
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -23,4 +26,5 @@ save_stage eco def verilog
 write_def $build/final.def
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/final.spef
+read_spef $build/final.spef
 report_stage eco

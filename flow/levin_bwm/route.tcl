@@ -26,4 +26,6 @@ check_placement
 # router's patches.
 save_stage route def verilog
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
 report_stage route
