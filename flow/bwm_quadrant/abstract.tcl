@@ -12,9 +12,6 @@ if {$stage in {route eco}} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    # the timer takes an extraction only through SPEF
-    write_spef $build/view_$corner.spef
-    read_spef $build/view_$corner.spef
 } elseif {$stage eq "cts"} {
     set ::clock_tree_built 1
     read_sdc $sdc
