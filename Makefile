@@ -6,7 +6,8 @@ include flow/flow.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: designs function mutants layout early checks equivalence ci signoff pictures clean
+.PHONY: designs function mutants layout early checks equivalence routed scan-shift four-state ci signoff \
+	pictures clean
 
 # design descriptions from the RTL hierarchy
 designs:
@@ -26,8 +27,8 @@ mutants:
 			--out $(SIGNOFF_OUT)/$$level.mutants || exit 1; \
 	done
 
-# the flow at full size, as far as it goes
-layout: place-bwm_quadrant abstract-bwm_quadrant place-levin_bwm
+# the flow at full size through detailed routing, ECO and GDS at both levels
+layout: gds-bwm_quadrant abstract-bwm_quadrant gds-levin_bwm
 
 # constraints and taps on the placed databases
 early: layout
@@ -36,11 +37,79 @@ early: layout
 			--out $(SIGNOFF_OUT)/$$level.early || exit 1; \
 	done
 
-# floorplan and scan targets held on the placed layouts
+# floorplan and scan targets on the placed layouts, clock layers on the routed ones
 checks: layout
-	for level in $(LEVELS); do $(MAKE) --no-print-directory check-$$level || exit 1; done
+	for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory check-$$level clock-layers-$$level || exit 1; \
+	done
 
-ci: designs function mutants layout early checks equivalence
+# The sign-off command's layout and timing checks on each routed level:
+# unconstrained endpoints, constraints that match nothing, macros, supply
+# connections, opens, shorts, router DRC and slack.  Items that
+# signoff/pending lists leave the verdict open, not failed.
+ROUTED_CHECKS := placement,macros,grid,routing,parasitics,slack,clocks,electrical,sdc,constrained
+
+routed: layout
+	for level in $(LEVELS); do \
+		env -u LAYOUT_SCAN_FREE signoff run signoff/$$level.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_CORES) \
+			--out $(SIGNOFF_OUT)/$$level.routed || exit 1; \
+	done
+
+# every scan chain of the final netlists flushed in the simulator
+scan-shift: layout
+	$(SCAN_SHIFT) bwm_quadrant $(BUILD)/bwm_quadrant/eco.v $(BUILD)/scan/bwm_quadrant
+	$(SCAN_SHIFT) levin_bwm $(BUILD)/levin_bwm/eco.v $(BUILD)/scan/levin_bwm $(BUILD)/bwm_quadrant/eco.v
+
+# both levels from an unknown start
+four-state:
+	for level in $(LEVELS); do \
+		scripts/pending_or_fail.sh $$level:four_state $(FOUR_STATE) $$level $(BUILD)/reset/$$level || exit 1; \
+	done
+
+# flat timing of the top with the partitions as netlists, and a clock
+# report of each level, from copies of the final results
+TIMING := $(BUILD)/timing
+
+.PHONY: flat-timing clock-reports
+flat-timing: layout
+	rm -rf $(TIMING)/flat_inputs
+	for level in $(LEVELS); do \
+		mkdir -p $(TIMING)/flat_inputs/$$level && \
+		cp -p $(BUILD)/$$level/eco.v $(BUILD)/$$level/final.spef $(TIMING)/flat_inputs/$$level/ || exit 2; \
+	done
+	status=0; \
+	for mode in func shift; do for role in slow fast; do \
+		FLAT_MODE=$$mode SIGNOFF_ROLE=$$role FLAT_INPUTS=$(TIMING)/flat_inputs FLAT_OUT=$(TIMING) \
+			$(PLACE_AND_ROUTE) scripts/flat_timing.tcl > $(TIMING)/flat_$${mode}_$$role.log 2>&1; \
+		code=$$?; grep -E '^(flat_|FAIL |ERROR )' $(TIMING)/flat_$${mode}_$$role.log; \
+		if [ $$code -gt $$status ]; then status=$$code; fi; \
+	done; done; \
+	exit $$status
+
+define clock_report_rules
+.PHONY: clock-report-$(1)
+clock-report-$(1): layout
+	rm -rf $(TIMING)/clock_inputs_$(1)
+	mkdir -p $(foreach level,$(1) $(HARDENED_$(1)),$(TIMING)/clock_inputs_$(1)/$(level))
+	cp -p $(BUILD)/$(1)/eco.odb $(TIMING)/clock_inputs_$(1)/$(1)/
+	$(foreach block,$(HARDENED_$(1)),cp -p $(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib \
+		$(BUILD)/$(block)/$(block)_fast.lib $(TIMING)/clock_inputs_$(1)/$(block)/ &&) true
+	status=0; \
+	for role in slow fast; do \
+		CLOCK_LEVEL=$(1) SIGNOFF_ROLE=$$$$role CLOCK_INPUTS=$(TIMING)/clock_inputs_$(1) CLOCK_OUT=$(TIMING) \
+			$$(PLACE_AND_ROUTE) scripts/clock_report.tcl > $(TIMING)/clock_$(1)_$$$$role.log 2>&1; \
+		code=$$$$?; grep -E '^(clock_|FAIL |ERROR )' $(TIMING)/clock_$(1)_$$$$role.log; \
+		if [ $$$$code -gt $$$$status ]; then status=$$$$code; fi; \
+	done; \
+	exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call clock_report_rules,$(level))))
+
+clock-reports: $(foreach level,$(LEVELS),clock-report-$(level))
+
+ci: designs function four-state mutants layout early checks equivalence routed scan-shift flat-timing \
+	clock-reports
 
 signoff:
 	for level in $(LEVELS); do \
@@ -53,8 +122,8 @@ clean:
 	rm -rf $(BUILD)/*
 
 # the last netlist of the flow against the RTL
-LAST_STAGE_bwm_quadrant := cts
-LAST_STAGE_levin_bwm := place
+LAST_STAGE_bwm_quadrant := eco
+LAST_STAGE_levin_bwm := eco
 
 equivalence: layout
 	for level in $(LEVELS); do \
