@@ -192,6 +192,36 @@ written by ``make picture-LEVEL`` from the placed layouts of run P2.
      - 0
      - 167,717 instances with fill
      -
+   * - R4 (2a75793)
+     - partition
+     - detailed route and ECO
+     - +7.7
+     - 0
+     - +1.3
+     - 163 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 119,310 instances with fill
+     -
+   * - R4
+     - top
+     - detailed route and ECO
+     - +14.1
+     - 0
+     - +12.5
+     - 37 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 166,376 instances with fill
+     -
+   * - R4
+     - both, flat
+     - flat timing on extracted wires
+     - +4.0
+     - 0
+     - +9.7
+     -
+     -
+     -
+     -
 
 Synthesis slack (S1) is by ideal clocks and fan-out wires before any
 repair. The placed instance counts include taps, scan flops, repair buffers
@@ -206,5 +236,6 @@ Records
    first_placement
    first_route
    second_route
+   third_route
    mutants
    flat_timing
