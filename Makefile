@@ -63,7 +63,7 @@ scan-shift: layout
 # both levels from an unknown start
 four-state:
 	for level in $(LEVELS); do \
-		scripts/pending_or_fail.sh $$level:four_state $(FOUR_STATE) $$level $(BUILD)/reset/$$level || exit 1; \
+		scripts/pending_or_fail.sh four_state:$$level $(FOUR_STATE) $$level $(BUILD)/reset/$$level || exit 1; \
 	done
 
 # flat timing of the top with the partitions as netlists, and a clock

@@ -1,9 +1,9 @@
 #!/bin/bash
 # A failing check whose key signoff/pending does not list must fail, and
 # a check that could not run (exit 2) must fail even under a listed key.
-scripts/pending_or_fail.sh levin_bwm:not_listed false
+scripts/pending_or_fail.sh four_state:not_listed false
 unlisted=$?
-scripts/pending_or_fail.sh levin_bwm:four_state bash -c 'exit 2'
+scripts/pending_or_fail.sh four_state:levin_bwm bash -c 'exit 2'
 crashed=$?
 if [ $unlisted -ne 1 ] || [ $crashed -ne 1 ]; then
     echo "pending_or_fail_unlisted FAIL: unlisted exit $unlisted, crash exit $crashed"
