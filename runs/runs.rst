@@ -239,3 +239,4 @@ Records
    third_route
    mutants
    flat_timing
+   signoff
