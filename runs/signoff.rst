@@ -89,3 +89,43 @@ partition's row, and the next whole run is judged against it.
 The IR drop is fed at the partition's M6 supply pins, where the top's M7
 straps join them; the partition has no bumps of its own. The SRAM timing
 views are typical only, so the figures that rest on them are estimates.
+
+Top
+---
+
+The top's whole run on the layout of R4 was started with ``--record`` on
+commit 8a0b7d9 and timed the partitions by their views. The lines below
+were read while it ran; the checks that had not reported by then are named
+after them::
+
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 14 unread inputs not listed under [[allow]] what = "unread_input": s_axi_araddr[0], ...
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   10 of 13 items passed
+            fail slew/func/SS: 6 pins over; worst max_length19488/A 0.2091 ns (at most 0.15)
+            fail port_buffers: 43 ports meet logic with no buffer or pad between: link_up[10], ...
+    FAIL  slack        33 of 36 items passed
+            fail hold/shift/SS: -0.017908 ns (at least 0), axi_aresetn to u_clock_reset/u_axi_reset_sync/stage0$_DFF_P_/D
+    PASS  corners      11 of 11 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  bench        12 of 12 items passed
+    FAIL  crossings    4 of 5 items passed
+            fail reset/rst_n: axi_aresetn to u_axi_slave.ar_address[10]: stage 1 of 2 (u_axi_slave.ar_address[10]) must feed one flip-flop of its own clock and nothing else
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+
+Setup met in every mode and corner (the worst functional path at SS has
++154 ps, with the partitions as views), and functional hold at FF has
++63 ps. The unread AXI inputs are listed under ``[[allow]]`` in the top's
+configuration since (the register map reads neither the two low address
+bits, the protection type nor the write strobes); the other failures stand
+in ``signoff/pending`` with their causes. The partition's views carry no
+wire delay (run R4), so the top's slack at the partition pins is checked by
+flat timing on extracted wires instead: +4.0 ps setup at SS aged and
++9.7 ps hold at FF.
