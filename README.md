@@ -10,34 +10,46 @@ with an arbitration priority. The top level `levin_bwm` holds the status of
 the broadcast of port entries to the quadrants and a 32-bit AXI4-Lite port
 on a clock divided by two.
 
-![placed top level](runs/levin_bwm_place.png)
+![routed top level](runs/levin_bwm_route.png)
 
-The design is **not signed off**. Both levels have been taken through
-detailed routing with no router DRC violation (run R1). The partition meets
-timing there, the top misses its input budgets by about 100 ps after its
-clock tree, and no whole sign-off run has been made yet.
+The design is **not signed off**. Both levels are routed with no router
+DRC violation and streamed to GDS (run R4). The partition's whole sign-off
+run passes every check of the design and fails only `record`, because the
+project had no recorded figures yet. The top's whole run meets setup
+everywhere and fails electrical (6 slew pins, unbuffered `link_up` ports),
+shift-mode hold at the reset synchronizers (-17.9 ps) and the reset crossing
+check ([runs/signoff.rst](runs/signoff.rst)). Open items stand in
+`signoff/pending`.
+
+RTL freeze: the RTL and SRAM models are frozen at commit 9e260a9. The runs
+of this pass called for no further RTL change; the four-state miss below is
+listed instead, with its cause.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | placed: partition +43.4 ps, top +36.0 ps; routed: partition +9.2 ps, top -101.3 ps (flow estimates) | R1, e25e7a7 |
+| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | partition +11.7 ps (sign-off); flat across both levels +4.0 ps | R4 |
+| Hold at FF fresh and SS aged | >= 0 | partition +9.4 ps (sign-off, FF); flat +9.7 ps (FF) | R4 |
 | Lanes per partition | 2 to 4 | 4 | S1 |
-| Cells per partition / top | about 70,000 / 30,000 | 54,904 / 31,644 synthesized | P2 |
-| Latency, accept to verdict | at most 10 cycles | 8 cycles | testbench, 4082ad9 |
-| Lane throughput | 100% | 100% | testbench workload run |
-| Throttle update after a sublink loss | at most 600 cycles | 80 cycles | testbench epoch run |
-| SLVT share | at most 35% of cells | partition 7.5%, top 6.3% of placed cells | R1 layout check |
-| Scan chains | at most 1,000 flops | 13 a partition (longest 982), 10 at the top (933) | R1 layout check |
-| Hold at FF fresh and SS aged | >= 0 | routed: partition +10.1 ps, top +11.2 ps (flow estimate) | R1 |
-| Max transition, aged | 150 ps data, 70 ps clock | not yet measured at sign-off | |
-| Clock wire on M5-M6 / M6-M7 | at least 90% | 92.3% / 91.5% of trunk wire | R1 |
-| Static IR drop | 1.0% partition, 2.0% top | not yet measured | |
-| Sign-off | SIGNOFF PASS at every level | not run | |
+| Cells per partition / top | about 70,000 / 30,000 | 55,252 / 31,719 synthesized | R4 |
+| Latency, accept to verdict | at most 10 cycles | 8 cycles | partition sign-off bench, R4 |
+| Lane throughput | 100% | 100% | partition sign-off bench, R4 |
+| Throttle update after a sublink loss | at most 600 cycles | 69 cycles | partition sign-off bench, R4 |
+| Max transition, aged | 150 ps data, 70 ps clock | partition: electrical passes at sign-off; largest register clock slew 52.4 ps (partition), 49.6 ps (top) | R4, clock reports |
+| Clock skew, insertion delay at SS | reported | partition 35.5 ps, 259.7 ps; top 34.9 ps, 375.9 ps | R4, clock reports |
+| Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 90.3% | R4 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.63%; top, fed from a bump array on M9: see [runs/signoff.rst](runs/signoff.rst) | R4 sign-off |
+| SLVT share | at most 35% of cells | partition 7.5%, top 6.4% of placed cells | R4 layout check |
+| Top channels | at most 12 um | 10.24 um widest | R4 layout check |
+| Scan chains | at most 1,000 flops | 13 a partition, 62 at the top, longest 982; every chain flushed with no error | R4 scan shift |
+| Four-state reset run | no control output unknown after reset | partition: none; top: `axi_aclk` for 4 cycles after the first release (pending) | four-state run |
+| Coverage | 90% lines and branches | partition 100% / 99.27%, top 100% / 98.83% | d9d46c6 |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 27 / 14 | d9d46c6 |
+| Sign-off | SIGNOFF PASS at every level | partition FAIL on `record` only; top FAIL, items listed in `signoff/pending` | R4 |
 
-The timing figures come from the flow at placement, with placement
-parasitics and the typical-only SRAM views, and are estimates. Each figure
-names its run in [runs/runs.rst](runs/runs.rst).
+Flow figures rest on the typical-only SRAM views and are estimates there.
+Each figure names its run in [runs/runs.rst](runs/runs.rst).
 
 ## Layout
 
@@ -49,15 +61,21 @@ names its run in [runs/runs.rst](runs/runs.rst).
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design and testbench checks at both levels, the flow at full
-size through placement of both levels, the sign-off command's early
-constraint check on each placed layout, the project's layout check of the
-floorplan and scan targets, and an equivalence proof of each placed netlist
-against its RTL.
+command's lock, design and testbench checks and its mutation check at both
+levels; the four-state reset run; the flow at full size through detailed
+routing, ECO and GDS at both levels; the sign-off command's early check on
+each placed layout; the layout check of the floorplan and scan targets and
+the clock-layer report; an equivalence proof of each final netlist against
+its RTL; the sign-off command's layout and timing checks on each routed
+level (`make routed`); the scan shift through every chain; flat timing in
+both modes at SS aged and FF; and the clock reports. An own check whose miss
+is listed in `signoff/pending` passes CI with a note; any other failure
+fails it.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` (and `floorplan`,
-`pdn`, `cts`, `route`), `make mutants`, `make picture-LEVEL` and
-`make signoff`. Results go to `build/`.
+`pdn`, `cts`, `route`, `eco`, `gds`), `make abstract-bwm_quadrant`,
+`make signoff` (the whole sign-off runs), `make pictures`. Results go to
+`build/`.
 
 ## Tools
 
