@@ -44,10 +44,12 @@ checks: layout
 	done
 
 # The sign-off command's layout and timing checks on each routed level:
-# unconstrained endpoints, constraints that match nothing, macros, supply
-# connections, opens, shorts, router DRC and slack.  Items that
-# signoff/pending lists leave the verdict open, not failed.
-ROUTED_CHECKS := placement,macros,grid,routing,parasitics,slack,clocks,electrical,sdc,constrained
+# macros, supply connections, opens, shorts, router DRC, slack and
+# transitions.  Unconstrained endpoints and constraints that match nothing
+# are judged by the early check on the placed layouts, whose constraints are
+# the same.  Items that signoff/pending lists leave the verdict open, not
+# failed.
+ROUTED_CHECKS := placement,macros,grid,routing,parasitics,slack,electrical
 
 routed: layout
 	for level in $(LEVELS); do \
