@@ -120,6 +120,25 @@ after them::
     PASS  routing      6 of 6 items passed
     PASS  coverage     3 of 3 items passed
 
+Later in the same run::
+
+    PASS  rtl          7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          22 of 22 items passed
+    FAIL  gatesim      9 of 18 items passed
+            fail final/test=workload: fails from seed1, seed2, seed3: %Error: bwm_throttle.sv:144: Assertion failed in
+            levin_bwm_tb.dut.u_u_quadrant2.u_throttle.g_port[4]: throttle counter 4 below the in-flight bound
+    PASS  power        3 of 3 items passed
+
+The run was stopped after ``power``, at the close of this pass, so ``ir``,
+``drc``, ``mutants``, ``levels`` and ``record`` did not report. The
+synthesized netlist passes every gate-level run and the final one fails
+every run on the same assertion; since ``rtl`` proves the final netlist
+equal to the RTL, a zero-delay race between the top's clock buffers and
+the partitions' clock pins is the likely cause, which was not shown.
+
 Setup met in every mode and corner (the worst functional path at SS has
 +154 ps, with the partitions as views), and functional hold at FF has
 +63 ps. The unread AXI inputs are listed under ``[[allow]]`` in the top's
