@@ -17,8 +17,9 @@ DRC violation and streamed to GDS (run R4). The partition's whole sign-off
 run passes every check of the design and fails only `record`, because the
 project had no recorded figures yet. The top's whole run meets setup
 everywhere and fails electrical (6 slew pins, unbuffered `link_up` ports),
-shift-mode hold at the reset synchronizers (-17.9 ps) and the reset crossing
-check ([runs/signoff.rst](runs/signoff.rst)). Open items stand in
+shift-mode hold at the reset synchronizers (-17.9 ps), the reset crossing
+check and the gate-level runs of its final netlist; it was stopped before
+IR drop, DRC and mutants ([runs/signoff.rst](runs/signoff.rst)). Open items stand in
 `signoff/pending`.
 
 RTL freeze: the RTL and SRAM models are frozen at commit 9e260a9. The runs
@@ -39,7 +40,7 @@ listed instead, with its cause.
 | Max transition, aged | 150 ps data, 70 ps clock | partition: electrical passes at sign-off; largest register clock slew 52.4 ps (partition), 49.6 ps (top) | R4, clock reports |
 | Clock skew, insertion delay at SS | reported | partition 35.5 ps, 259.7 ps; top 34.9 ps, 375.9 ps | R4, clock reports |
 | Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 90.3% | R4 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.63%; top, fed from a bump array on M9: see [runs/signoff.rst](runs/signoff.rst) | R4 sign-off |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.63%; top (bump array on M9) not measured yet, its run was stopped before `ir` | R4 sign-off |
 | SLVT share | at most 35% of cells | partition 7.5%, top 6.4% of placed cells | R4 layout check |
 | Top channels | at most 12 um | 10.24 um widest | R4 layout check |
 | Scan chains | at most 1,000 flops | 13 a partition, 62 at the top, longest 982; every chain flushed with no error | R4 scan shift |
