@@ -32,6 +32,17 @@ module bwm_throttle
     array_rst_n <= rst_n;
   end
 
+  // The counter check below is judged only once a reset has reached the
+  // array: from an unknown start the counters hold any value until then.
+  // The flag serves the check alone, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!array_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Lanes toward one port are summed once, and the first lane of each group
   // carries the sum, so a port selects one sum instead of adding four. The
   // ports arrive a cycle ahead and are decoded into registers.
@@ -139,7 +150,7 @@ module bwm_throttle
     assign negative[p] = counter_q[THROTTLE_WIDTH-1];
 
     always_ff @(posedge clk) begin
-      if (array_rst_n) begin
+      if (array_rst_n && reset_seen) begin
         assert ($signed(counter_q) >= COUNTER_FLOOR)
           else $error("throttle counter %0d below the in-flight bound", p);
       end
