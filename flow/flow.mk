@@ -23,7 +23,10 @@ VIEW_CORNERS := slow typical fast
 
 KIT := $(BUILD)/kit/manifest.tsv
 FLOW_SCRIPTS := flow/lib.tcl flow/scan.tcl
-CONSTRAINTS = $(wildcard constraints/*.sdc)
+# Each level's stages read only its own constraints and the shared
+# derates, so a change at the top leaves the partition's layout as it is.
+CONSTRAINTS_SHARED := constraints/long_life.sdc
+constraints_of = $(wildcard constraints/$(1).*.sdc) $(CONSTRAINTS_SHARED)
 
 # A stage reruns when the content of its inputs changes.  Its sum file is
 # written afresh every time but replaced only when the sums differ, so make
@@ -48,7 +51,7 @@ $(KIT): $(BUILD)/kit.sum
 # synthesis
 define synthesis_rules
 $(BUILD)/$(1)/synth.sum: $$(DESIGN_JSON_$(1)) $$(shell tclsh flow/design_files.tcl $$(DESIGN_JSON_$(1))) \
-		$(SYNTHESIS_SCRIPTS) $$(CONSTRAINTS) $(KIT) \
+		$(SYNTHESIS_SCRIPTS) $$(call constraints_of,$(1)) $(KIT) \
 		$(foreach block,$(HARDENED_$(1)),$(BUILD)/$(block)/$(block)_slow.lib) FORCE
 	$$(update_sum)
 
@@ -64,7 +67,7 @@ endef
 
 # layout stages, each from the database of the one before
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_SCRIPTS) $$(CONSTRAINTS) $(KIT) $(3) FORCE
+$(BUILD)/$(1)/$(2).sum: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_SCRIPTS) $$(call constraints_of,$(1)) $(KIT) $(3) FORCE
 	$$(update_sum)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
@@ -102,7 +105,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # partition views for the top, one session a corner
 define abstract_rules
-$(BUILD)/$(1)/abstract.sum: flow/$(1)/abstract.tcl flow/$(1)/setup.tcl $(FLOW_SCRIPTS) $$(CONSTRAINTS) \
+$(BUILD)/$(1)/abstract.sum: flow/$(1)/abstract.tcl flow/$(1)/setup.tcl $(FLOW_SCRIPTS) $$(call constraints_of,$(1)) \
 		$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb FORCE
 	$$(update_sum)
 
