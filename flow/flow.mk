@@ -23,6 +23,8 @@ VIEW_CORNERS := slow typical fast
 
 KIT := $(BUILD)/kit/manifest.tsv
 FLOW_SCRIPTS := flow/lib.tcl flow/scan.tcl
+# procedures that one level's stages share
+level_scripts = $(wildcard flow/$(1)/procs/*.tcl)
 # Each level's stages read only its own constraints and the shared
 # derates, so a change at the top leaves the partition's layout as it is.
 CONSTRAINTS_SHARED := constraints/long_life.sdc
@@ -67,7 +69,7 @@ endef
 
 # layout stages, each from the database of the one before
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_SCRIPTS) $$(call constraints_of,$(1)) $(KIT) $(3) FORCE
+$(BUILD)/$(1)/$(2).sum: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_SCRIPTS) $$(call level_scripts,$(1)) $$(call constraints_of,$(1)) $(KIT) $(3) FORCE
 	$$(update_sum)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum

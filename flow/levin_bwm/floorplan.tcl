@@ -5,6 +5,7 @@ source flow/levin_bwm/setup.tcl
 read_views $macros $blocks
 read_verilog $build/synth.v
 link_design $block
+drop_bypass_consensus scan_mode {rst_n axi_aresetn}
 read_sdc $sdc
 wire_values $clock_layer
 

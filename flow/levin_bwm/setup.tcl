@@ -1,4 +1,7 @@
 set block levin_bwm
+foreach script [glob -nocomplain flow/levin_bwm/procs/*.tcl] {
+    source $script
+}
 set build build/levin_bwm
 set sdc constraints/levin_bwm.func.sdc
 set macros {fakeram_256x128 fakeram_256x64}
