@@ -54,6 +54,14 @@ if {!$resets_synchronized} {
     # bound ends at registers, because the bypass gates that shift uses
     # also join the resets to outputs, which no functional path does.
     set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}] -to [all_registers -data_pins]
-    # no hold relation exists for an asynchronous reset
-    set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
+    if {![info exists ::layout_reset_hold]} {
+        # no hold relation exists for an asynchronous reset
+        set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
+    } else {
+        # The layout stages (layout_reset_hold, set by the flow's setup)
+        # give the resets the early budget that they have in shift, where
+        # they are plain inputs on clk, so that hold repair pads their way
+        # to the synchronizers' first stage, which shift times.
+        set_input_delay {*}$core -min 0 [get_ports {rst_n axi_aresetn}]
+    }
 }

@@ -4,6 +4,8 @@ foreach script [glob -nocomplain flow/levin_bwm/procs/*.tcl] {
 }
 set build build/levin_bwm
 set sdc constraints/levin_bwm.func.sdc
+# the resets' shift-mode hold budget in the layout stages (see the ports' constraints)
+set layout_reset_hold 1
 set macros {fakeram_256x128 fakeram_256x64}
 set blocks {bwm_quadrant}
 
