@@ -14,8 +14,16 @@ write_spef $build/eco_start.spef
 read_spef $build/eco_start.spef
 remove_fillers
 global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -hold -setup_margin 5 -hold_margin 5
+# Timing repair resizes and moves cells after the limits were met, so the
+# limits are repaired again, with the margin that the new wires take.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
+restore_port_buffers BUFx2_ASAP7_75t_R {clk}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco.drc.txt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]

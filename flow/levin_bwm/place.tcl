@@ -24,7 +24,11 @@ foreach pin [[[[ord::get_db_block] findBTerm axi_aclk] getNet] getITerms] {
     }
 }
 estimate_parasitics -placement
+# scan_mode is held at 0 by case analysis, which keeps repair off its nets,
+# but its fanout has the same transition limit.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 
 # setup repair on ideal clocks
