@@ -1,0 +1,16 @@
+name,figure,value
+bwm_quadrant,bench_lane_throughput_pct,100
+bwm_quadrant,bench_latency_cycles,8
+bwm_quadrant,bench_throttle_update_cycles,69
+bwm_quadrant,cell_area_um2,10301.2
+bwm_quadrant,core_area_um2,17588.1
+bwm_quadrant,die_area_um2,17895.4
+bwm_quadrant,excepted_endpoints,0
+bwm_quadrant,exceptions,4
+bwm_quadrant,hold_slack_ns,0.009383
+bwm_quadrant,period_ns,0.909
+bwm_quadrant,power_mw,117.233
+bwm_quadrant,setup_slack_ns,0.011726
+bwm_quadrant,synth_cells,55252
+bwm_quadrant,timed_endpoints,53954
+bwm_quadrant,wire_length_um,436167
