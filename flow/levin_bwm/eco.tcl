@@ -17,7 +17,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -hold -setup_margin 5 -hold_margin 5
+repair_timing -setup -hold -setup_margin 15 -hold_margin 5
 # Timing repair resizes and moves cells after the limits were met, so the
 # limits are repaired again, with the margin that the new wires take.
 unset_case_analysis [get_ports scan_mode]
