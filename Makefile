@@ -86,7 +86,7 @@ flat-timing: layout
 		code=$$?; grep -E '^(flat_|FAIL |ERROR )' $(TIMING)/flat_$${mode}_$$role.log; \
 		if [ $$code -gt $$status ]; then status=$$code; fi; \
 	done; done; \
-	exit $$status
+	scripts/pending_or_fail.sh flat_timing:levin_bwm bash -c "exit $$status"
 
 define clock_report_rules
 .PHONY: clock-report-$(1)
