@@ -222,6 +222,36 @@ written by ``make picture-LEVEL`` from the placed layouts of run P2.
      -
      -
      -
+   * - R5 (a837e15)
+     - partition
+     - as R4 (byte-identical rebuild)
+     - +7.7
+     - 0
+     - +1.3
+     - 163 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 119,310 instances with fill
+     -
+   * - R5
+     - top
+     - detailed route and ECO
+     - +12.0
+     - 0
+     - +12.9
+     - 91 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 166,939 instances with fill
+     -
+   * - R5
+     - both, flat
+     - flat timing on extracted wires
+     - -2.9
+     - -2.9
+     - +9.7
+     -
+     -
+     -
+     -
 
 Synthesis slack (S1) is by ideal clocks and fan-out wires before any
 repair. The placed instance counts include taps, scan flops, repair buffers
@@ -237,6 +267,7 @@ Records
    first_route
    second_route
    third_route
+   fourth_route
    mutants
    flat_timing
    signoff

@@ -148,3 +148,38 @@ in ``signoff/pending`` with their causes. The partition's views carry no
 wire delay (run R4), so the top's slack at the partition pins is checked by
 flat timing on extracted wires instead: +4.0 ps setup at SS aged and
 +9.7 ps hold at FF.
+
+The gate-level failure was diagnosed later: the check fired at 1,000 ps,
+on the first clock edges, before the reset had passed the top's
+synchronizer and reset pipeline, from random starts only (the all-ones
+start passed). The synthesized netlist failed the same way from seed 7, so
+no race was involved. Commit c6dec99 arms the check at the first reset; the
+partition's netlist did not change.
+
+Second pass (R5)
+----------------
+
+Partition
+~~~~~~~~~
+
+A whole run on commit 1d96eae with ``--record`` (``-j 6``, 55 minutes)
+passed every check of the design and wrote the partition's figures to
+``runs/signoff.csv``; ``record`` failed only on its stale pending row. With
+the row removed, a whole run on commit 81775ed (``-j 6``) ended::
+
+    PASS  mutants      2 of 2 items passed, 3067 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bwm_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Main figures of that run: setup +11.7 ps, hold +9.4 ps, power 117.2 mW,
+period 0.909 ns, 53,954 timed endpoints, 4 exceptions.
+
+Top
+~~~
+
+On layouts built on the way to R5 (``fourth_route.rst``), ``signoff run
+--only`` passed ``crossings``, ``electrical``, ``slack``, ``routing`` and
+``gatesim``. A whole run of the top on R5 (commit f84e490, ``--record``) was
+started and stopped within its first minute at the close of this pass, so
+the top has no whole run on R5 and no row in ``runs/signoff.csv``; both
+stand in ``signoff/pending``.

@@ -13,25 +13,27 @@ on a clock divided by two.
 ![routed top level](runs/levin_bwm_route.png)
 
 The design is **not signed off**. Both levels are routed with no router
-DRC violation and streamed to GDS (run R4). The partition's whole sign-off
-run passes every check of the design and fails only `record`, because the
-project had no recorded figures yet. The top's whole run meets setup
-everywhere and fails electrical (6 slew pins, unbuffered `link_up` ports),
-shift-mode hold at the reset synchronizers (-17.9 ps), the reset crossing
-check and the gate-level runs of its final netlist; it was stopped before
-IR drop, DRC and mutants ([runs/signoff.rst](runs/signoff.rst)). Open items stand in
+DRC violation and streamed to GDS (run R5). The partition's whole sign-off
+run says SIGNOFF PASS (28 checks). At the top, the crossing, slack,
+electrical, routing and gate-level checks pass by `signoff run --only` on
+the layouts that led to R5, but no whole run of the top on R5 has finished;
+flat timing across both levels misses setup by 2.9 ps on one partition
+input ([runs/fourth_route.rst](runs/fourth_route.rst),
+[runs/signoff.rst](runs/signoff.rst)). Open items stand in
 `signoff/pending`.
 
-RTL freeze: the RTL and SRAM models are frozen at commit 9e260a9. The runs
-of this pass called for no further RTL change; the four-state miss below is
-listed instead, with its cause.
+RTL freeze: the RTL and SRAM models are frozen at commit c6dec99. Its one
+change after the first freeze (9e260a9) arms the throttle's counter check
+at the first reset, since from a random start it fired before reset had
+acted and stopped the top's gate-level runs; the partition's netlist is
+unchanged by it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | partition +11.7 ps (sign-off); flat across both levels +4.0 ps | R4 |
-| Hold at FF fresh and SS aged | >= 0 | partition +9.4 ps (sign-off, FF); flat +9.7 ps (FF) | R4 |
+| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | partition +11.7 ps (sign-off); top +14.5 ps (`--only slack`, before R5); flat across both levels -2.9 ps on one endpoint (pending) | R5 |
+| Hold at FF fresh and SS aged | >= 0 | partition +9.4 ps (sign-off, FF); top +11.2 ps (`--only slack`, before R5); flat +9.7 ps (FF) | R5 |
 | Lanes per partition | 2 to 4 | 4 | S1 |
 | Cells per partition / top | about 70,000 / 30,000 | 55,252 / 31,719 synthesized | R4 |
 | Latency, accept to verdict | at most 10 cycles | 8 cycles | partition sign-off bench, R4 |
@@ -39,7 +41,7 @@ listed instead, with its cause.
 | Throttle update after a sublink loss | at most 600 cycles | 69 cycles | partition sign-off bench, R4 |
 | Max transition, aged | 150 ps data, 70 ps clock | partition: electrical passes at sign-off; largest register clock slew 52.4 ps (partition), 49.6 ps (top) | R4, clock reports |
 | Clock skew, insertion delay at SS | reported | partition 35.5 ps, 259.7 ps; top 34.9 ps, 375.9 ps | R4, clock reports |
-| Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 90.3% | R4 |
+| Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 96.1% | R4 / R5 |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.63%; top (bump array on M9) not measured yet, its run was stopped before `ir` | R4 sign-off |
 | SLVT share | at most 35% of cells | partition 7.5%, top 6.4% of placed cells | R4 layout check |
 | Top channels | at most 12 um | 10.24 um widest | R4 layout check |
@@ -47,7 +49,7 @@ listed instead, with its cause.
 | Four-state reset run | no control output unknown after reset | partition: none; top: `axi_aclk` for 4 cycles after the first release (pending) | four-state run |
 | Coverage | 90% lines and branches | partition 100% / 99.27%, top 100% / 98.83% | d9d46c6 |
 | Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 27 / 14 | d9d46c6 |
-| Sign-off | SIGNOFF PASS at every level | partition FAIL on `record` only; top FAIL, items listed in `signoff/pending` | R4 |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top: no whole run on R5 yet, items listed in `signoff/pending` | R5 |
 
 Flow figures rest on the typical-only SRAM views and are estimates there.
 Each figure names its run in [runs/runs.rst](runs/runs.rst).
