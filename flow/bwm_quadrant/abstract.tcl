@@ -11,7 +11,11 @@ if {$stage in {route eco}} {
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+    # The timer takes an extraction only through SPEF, so it is written and
+    # read back: without it the view's arcs and latency carry no wire delay.
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $build/view_$corner.spef
+    read_spef $build/view_$corner.spef
 } elseif {$stage eq "cts"} {
     set ::clock_tree_built 1
     read_sdc $sdc
