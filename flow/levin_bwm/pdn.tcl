@@ -10,14 +10,18 @@ set_voltage_domain -power VDD -ground VSS
 # Rails and M5/M6 straps feed the band and channels.  M7 straps cross the
 # partitions and join their M6 pins, and M8/M9 carry the supply from the
 # bumps.  The cut pitches keep the stacked vias at the deck's spacing.
+# Nine tenths of the top's current is the partitions' and crosses M8 and
+# M9, whose sheet resistance is M7's: with those straps every 20 um the
+# drop was 2.26% of VDD against 2.0%, every 10 um it is 1.32%
+# (make ir-top, runs R6 and R7).
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
