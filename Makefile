@@ -88,6 +88,25 @@ flat-timing: layout
 	done; done; \
 	scripts/pending_or_fail.sh flat_timing:levin_bwm bash -c "exit $$status"
 
+# static IR drop of the top, each partition's current spread along its
+# supply pins, from copies of the final results
+IR := $(BUILD)/ir
+
+.PHONY: ir-top
+ir-top: layout
+	rm -rf $(IR)/inputs
+	mkdir -p $(IR)/inputs/levin_bwm $(IR)/inputs/bwm_quadrant
+	cp -p $(BUILD)/levin_bwm/final.def $(BUILD)/levin_bwm/final.spef $(IR)/inputs/levin_bwm/
+	cp -p $(BUILD)/bwm_quadrant/bwm_quadrant.lef $(BUILD)/bwm_quadrant/bwm_quadrant_typical.lib $(IR)/inputs/bwm_quadrant/
+	status=0; \
+	for net in VDD VSS; do \
+		IR_NET=$$net IR_INPUTS=$(IR)/inputs IR_OUT=$(IR) \
+			$(PLACE_AND_ROUTE) scripts/ir_top.tcl > $(IR)/ir_top_$$net.log 2>&1; \
+		code=$$?; grep -E '^(ir_top|FAIL |ERROR )' $(IR)/ir_top_$$net.log; \
+		if [ $$code -gt $$status ]; then status=$$code; fi; \
+	done; \
+	scripts/pending_or_fail.sh ir_top:levin_bwm bash -c "exit $$status"
+
 define clock_report_rules
 .PHONY: clock-report-$(1)
 clock-report-$(1): layout
@@ -111,7 +130,7 @@ $(foreach level,$(LEVELS),$(eval $(call clock_report_rules,$(level))))
 clock-reports: $(foreach level,$(LEVELS),clock-report-$(level))
 
 ci: designs function four-state mutants layout early checks equivalence routed scan-shift flat-timing \
-	clock-reports
+	clock-reports ir-top
 
 signoff:
 	for level in $(LEVELS); do \

@@ -1,0 +1,228 @@
+# Static IR drop of the top at the typical corner, by the place-and-route
+# tool's power grid solver, with the partitions at their own power.
+#
+# usage: IR_NET=VDD|VSS [IR_INPUTS=build] [IR_OUT=build/ir]
+#   [IR_EDIT=tests/cases/x.tcl] <router> -exit scripts/ir_top.tcl
+# IR_INPUTS holds levin_bwm/final.def, levin_bwm/final.spef,
+# bwm_quadrant/bwm_quadrant.lef and bwm_quadrant/bwm_quadrant_typical.lib.
+#
+# It stands in for the sign-off command's ir check at the top, whose solver
+# takes each partition's current at the centre of each of its supply pin
+# shapes (runs/ir_drop.rst).  This solver gives the same drop whether the
+# partition's M6 rails are whole or cut into 5.4 um pieces (the run in
+# runs/ir_drop.rst), so it does not gather a pin's current at one point.
+#
+# Power: the top's own cells from the timer at the typical corner with the
+# activity below; each partition at the figure of its own whole sign-off
+# run (runs/signoff.csv); each SRAM at the specification's estimate.  Feed
+# points: the bump array that scripts/bump_sources.py prints from the
+# final layout, as 1.6 um sources.  Sheet resistances: the platform's
+# per-micron values (setRC.tcl) times each layer's minimum width; M8 and
+# M9, for which the platform gives none, take M7's.  IR_EDIT is sourced
+# just before the solver runs.
+#
+# Prints ir_top_* figures; exit 1 on a drop over the limit, 2 when the
+# check cannot run.
+
+set failures {}
+
+proc figure {key value} {
+    puts "$key $value"
+}
+
+proc require {key condition} {
+    global failures
+    if {!$condition} {
+        puts "FAIL $key"
+        lappend failures $key
+    }
+}
+
+# the specification's share of the top (Architecture, Layers), percent
+set limit_pct 2.0
+# supply at the typical corner, volts
+set supply 0.7
+# toggle rate of the top's inputs and registers, per clock cycle
+set activity 0.2
+# the specification's SRAM power estimates, watts
+set sram_watts {fakeram_256x128 2.5e-3 fakeram_256x64 1.5e-3}
+
+if {[catch {
+    set net $::env(IR_NET)
+    if {$net ni {VDD VSS}} {
+        error "IR_NET is $net, not VDD or VSS"
+    }
+    set inputs build
+    if {[info exists ::env(IR_INPUTS)]} {
+        set inputs $::env(IR_INPUTS)
+    }
+    set out build/ir
+    if {[info exists ::env(IR_OUT)]} {
+        set out $::env(IR_OUT)
+    }
+    set kit build/kit
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    source flow/levin_bwm/setup.tcl
+    set top $block
+    set partitions $blocks
+    set def $inputs/$top/final.def
+    set spef $inputs/$top/final.spef
+    foreach path [list $def $spef $platform/setRC.tcl runs/signoff.csv] {
+        if {![file exists $path]} {
+            error "missing $path"
+        }
+    }
+    file mkdir $out
+
+    # the partitions' power from their own sign-off runs
+    set partition_watts {}
+    set csv [open runs/signoff.csv]
+    foreach line [split [read $csv] \n] {
+        lassign [split $line ,] name key value
+        if {$name in $partitions && $key eq "power_mw"} {
+            dict set partition_watts $name [expr {$value * 1e-3}]
+        }
+    }
+    close $csv
+    foreach partition $partitions {
+        if {![dict exists $partition_watts $partition]} {
+            error "runs/signoff.csv has no power_mw for $partition"
+        }
+    }
+
+    # views
+    read_lef $kit/lef/asap7_tech.lef
+    foreach flavor {L R SL} {
+        read_lef $kit/lef/asap7sc7p5t_28_${flavor}.lef
+    }
+    foreach macro $macros {
+        read_lef $kit/lef/$macro.lef
+    }
+    foreach partition $partitions {
+        foreach path [list $inputs/$partition/$partition.lef $inputs/$partition/${partition}_typical.lib] {
+            if {![file exists $path]} {
+                error "missing $path"
+            }
+        }
+        read_lef $inputs/$partition/$partition.lef
+    }
+    define_corners typical
+    foreach flavor {L R SL} {
+        foreach family {AO INVBUF OA SEQ SIMPLE} {
+            read_liberty -corner typical $kit/lib/TT/asap7sc7p5t_${family}_${flavor}VT_TT.lib
+        }
+    }
+    foreach macro $macros {
+        read_liberty -corner typical $kit/lib/$macro.lib
+    }
+    foreach partition $partitions {
+        read_liberty -corner typical $inputs/$partition/${partition}_typical.lib
+    }
+    read_def $def
+    if {[read_spef $spef] != 1} {
+        error "$spef was not read"
+    }
+    unset -nocomplain ::env(LAYOUT_SCAN_FREE)
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set_power_activity -input -activity $activity
+    set_power_activity -global -activity $activity
+
+    # sheet resistances from the platform's per-micron values
+    set tech [ord::get_db_tech]
+    set rc [open $platform/setRC.tcl]
+    set sheet {}
+    foreach line [split [read $rc] \n] {
+        if {[regexp {^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)} $line -> name per_um]} {
+            set layer [$tech findLayer $name]
+            # kilo-ohms per micron at the minimum width
+            dict set sheet $name [expr {$per_um * 1e3 * [ord::dbu_to_microns [$layer getWidth]]}]
+        } elseif {[regexp {^set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name per_cut]} {
+            dict set sheet $name [expr {$per_cut * 1e3}]
+        }
+    }
+    close $rc
+    foreach name {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+        if {![dict exists $sheet $name]} {
+            error "setRC.tcl gives no resistance for $name"
+        }
+    }
+    dict set sheet M8 [dict get $sheet M7]
+    dict set sheet M9 [dict get $sheet M7]
+    dict for {name ohms} $sheet {
+        [$tech findLayer $name] setResistance $ohms
+    }
+
+    # power: the timer for the top's cells, fixed figures for macros
+    set block [ord::get_db_block]
+    set macro_total 0.0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $partition_watts $master]} {
+            set watts [dict get $partition_watts $master]
+        } elseif {[dict exists $sram_watts $master]} {
+            set watts [dict get $sram_watts $master]
+        } else {
+            continue
+        }
+        set_pdnsim_inst_power -inst [$inst getName] -power $watts -corner typical
+        set macro_total [expr {$macro_total + $watts}]
+    }
+    figure ir_top_macro_power_mw_$net [format %.1f [expr {$macro_total * 1e3}]]
+    with_output_to_variable text {report_power -corner typical}
+    if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> cells_total]} {
+        error "the timer gave no total power"
+    }
+    figure ir_top_cell_power_mw_$net [format %.1f [expr {$cells_total * 1e3}]]
+
+    # feed points of the bump array, as 1.6 um sources on the top straps
+    set points [exec python3 scripts/bump_sources.py $def]
+    set found [regexp -inline "sources\\.$net = \\\[(\[^\n\]*)\\\]" $points]
+    if {![llength $found]} {
+        error "scripts/bump_sources.py printed no sources for $net"
+    }
+    set volts [expr {$net eq "VDD" ? $supply : 0.0}]
+    set vsrc [open $out/$net.sources.csv w]
+    set count 0
+    foreach {- x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} [lindex $found 1]] {
+        puts $vsrc "$x, $y, 1.6, $volts"
+        incr count
+    }
+    close $vsrc
+    if {$count == 0} {
+        error "no M9 feed point for $net"
+    }
+    figure ir_top_sources_$net $count
+
+    if {[info exists ::env(IR_EDIT)]} {
+        source $::env(IR_EDIT)
+    }
+    set_pdnsim_net_voltage -net VDD -voltage $supply
+    set_pdnsim_net_voltage -net VSS -voltage 0
+    with_output_to_variable text {
+        analyze_power_grid -net $net -corner typical -vsrc $out/$net.sources.csv \
+            -voltage_file $out/$net.voltage.csv
+    }
+    puts $text
+    if {![regexp -line {^Worstcase IR drop:\s+(\S+)} $text -> worst]} {
+        error "the solver gave no worst drop"
+    }
+    if {![regexp -line {^Total power\s*:\s+(\S+)} $text -> total]} {
+        error "the solver gave no total power"
+    }
+    set pct [expr {100.0 * $worst / $supply}]
+    figure ir_top_power_mw_$net [format %.1f [expr {$total * 1e3}]]
+    figure ir_top_drop_mv_$net [format %.2f [expr {$worst * 1e3}]]
+    figure ir_top_drop_pct_$net [format %.3f $pct]
+    require ir_top_drop_pct_$net [expr {$pct <= $limit_pct}]
+} message]} {
+    puts "ERROR ir_top: $message"
+    exit 2
+}
+
+if {[llength $failures]} {
+    puts "ir_top FAIL [join $failures { }]"
+    exit 1
+}
+puts "ir_top PASS"
