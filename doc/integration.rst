@@ -108,10 +108,14 @@ The block's supply pins (``VDD``, ``VSS``) are on M9 and must be fed from a
 bump array over the whole block. The block uses M1 to M7 for signals and M8
 and M9 for power, so no chip routing may cross it. The static IR
 drop within the block is held to 3% of the supply on each rail (1.0% in the
-quadrants and 2.0% at the top), measured from ideal sources at the M9 pins.
-The drop in the package and above the pins is the chip's. The macro power
-used for this is 67.3 mW in all (estimates of the requirements). The block's
-total power is pending the workload simulation.
+quadrants and 2.0% at the top), measured from ideal sources at a bump
+array on the M9 straps, one 16 um pad of each supply every 40 um. The drop
+in the package and above the pins is the chip's. The macro power used for
+this is 67.3 mW in all (estimates of the requirements). The block's power
+at the sign-off workload is 498.1 mW at the typical corner, 117.2 mW of it
+in each quadrant. The top's drop by the project's own check is 1.32% on
+VDD and 1.44% on VSS, and 0.63% in a quadrant; the sign-off command's
+figure for the top is open (the project's record of the IR drop).
 
 Scan
 ----

@@ -710,13 +710,21 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A partition has M1 and M2 rails on the cell rows, straps on M5 and M6 and
-pins on M6. The top's grid on M8 and M9 is fed from a bump array on M9. A
+pins on M6. The top's grid has M7 straps every 10.8 um across the
+partitions, joined to their M6 pins, and M8 and M9 straps 1.6 um wide every
+10 um for each supply, fed from a bump array on M9: one 16 um pad of each
+supply every 40 um in both directions, the VSS array offset from the VDD
+array by half that pitch. Nine tenths of the top's current is the
+partitions', and M8 and M9 have M7's sheet resistance in this kit, so
+their straps are twice as dense as a 20 um pitch, which left 2.26% of drop
+(runs R6 and R7 in the project's records). A
 cell in a partition sees the top's drop to the partition pins plus the
 partition's own drop, so the specification's 3% per rail is shared as 1.0% in
 the partition and 2.0% at the top. The macro power used is that of the
 requirements (estimates): 8 x 1.5 + 4 x 0.8 = 15.2 mW in each partition and
-2 x 2.5 + 1.5 = 6.5 mW at the top. Cell power is pending the workload
-simulation.
+2 x 2.5 + 1.5 = 6.5 mW at the top. Cell power is that of the workload
+simulation of the sign-off runs: 117.2 mW for a partition, 498.1 mW for
+the top with its four partitions.
 
 Scan
 ----

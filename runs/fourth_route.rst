@@ -107,7 +107,8 @@ c6dec99, passed every run from every start (18 of 19 items; the 19th was
 the stale pending row). ``--only slack,electrical,routing,clocks -j 4`` on
 attempt G passed slack, electrical and routing; its ``clocks`` check had not
 reported when it was stopped. R5 differs from G only by the ECO stage's
-margin, and no sign-off check has been run on R5 itself.
+margin, and no sign-off check had been run on R5 itself when this pass
+closed; the top's whole run on R5 came later (``signoff.rst``, third pass).
 
 The project's own checks on attempt G (``make check-levin_bwm
 clock-layers-levin_bwm flat-timing``): clock trunk share on M6-M7 96.1%

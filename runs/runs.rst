@@ -252,6 +252,46 @@ written by ``make picture-LEVEL`` from the placed layouts of run P2.
      -
      -
      -
+   * - R6 (837bdbe)
+     - top
+     - detailed route and ECO
+     - +15.1
+     - 0
+     - +10.1
+     - 45 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 168,475 instances with fill
+     -
+   * - R6
+     - both, flat
+     - flat timing on extracted wires
+     - +4.2
+     - 0
+     - +9.7
+     -
+     -
+     -
+     -
+   * - R7 (9345f35)
+     - top
+     - detailed route and ECO
+     - +15.5
+     - 0
+     - +10.1
+     - 45 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 168,460 instances with fill
+     -
+   * - R7
+     - both, flat
+     - flat timing on extracted wires
+     - +4.2
+     - 0
+     - +9.7
+     -
+     -
+     -
+     -
 
 Synthesis slack (S1) is by ideal clocks and fan-out wires before any
 repair. The placed instance counts include taps, scan flops, repair buffers
@@ -268,6 +308,8 @@ Records
    second_route
    third_route
    fourth_route
+   fifth_route
+   ir_drop
    mutants
    flat_timing
    signoff

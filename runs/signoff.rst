@@ -183,3 +183,64 @@ On layouts built on the way to R5 (``fourth_route.rst``), ``signoff run
 started and stopped within its first minute at the close of this pass, so
 the top has no whole run on R5 and no row in ``runs/signoff.csv``; both
 stand in ``signoff/pending``.
+
+Third pass (R5 to R7)
+---------------------
+
+Top, R5
+~~~~~~~
+
+The top's first whole run, on the R5 layout, started at commit b372509
+(``signoff run signoff/levin_bwm.toml -j 8 --record``, 58 minutes),
+passed 28 checks::
+
+    PASS  placement    4 of 4 items passed, 45 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  design       14 of 14 items passed, 74 s
+    PASS  grid         7 of 7 items passed, 77 s
+    PASS  parasitics   3 of 3 items passed, 248 s
+    PASS  electrical   13 of 13 items passed, 252 s
+    PASS  slack        36 of 36 items passed, 256 s
+    PASS  equiv        6 of 6 items passed, 270 s
+    PASS  corners      11 of 11 items passed, 279 s
+    PASS  bench        12 of 12 items passed, 477 s
+    PASS  crossings    5 of 5 items passed, 605 s
+    PASS  routing      6 of 6 items passed, 707 s
+    PASS  coverage     3 of 3 items passed, 719 s
+    PASS  lvs          7 of 7 items passed, 914 s
+    PASS  macros       15 of 15 items passed, 961 s
+    PASS  gatesim      18 of 18 items passed, 1298 s
+    PASS  power        3 of 3 items passed, 1403 s
+    PASS  rtl          7 of 7 items passed, 1524 s
+    FAIL  ir           0 of 2 items passed, 1678 s
+            fail drop/VDD: 12.623 % (at most 2), 88.4 mV at u_quadrant0 (106.368, 445.341)
+            fail drop/VSS: 10.715 % (at most 2), 75 mV at u_quadrant3 (106.368, 58.635)
+    PASS  exceptions   3 of 3 items passed, 2825 s
+    PASS  clocks       13 of 13 items passed, 2825 s
+    PASS  constrained  19 of 19 items passed, 2827 s
+    PASS  sdc          22 of 22 items passed, 2834 s
+    PASS  mutants      2 of 2 items passed, 3460 s
+    PASS  drc          3 of 3 items passed, 3474 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row levin_bwm:record: remove the row
+    SIGNOFF FAIL levin_bwm (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, faults
+
+Figures: setup +14.0 ps, hold +12.8 ps, power 498.1 mW (the four
+partitions at 117.2 mW each), 46,122 timed endpoints, 8 exceptions,
+489,602 um of wire. The run wrote the top's row of ``runs/signoff.csv``, so
+its pending row went. ``ir`` is the first figure of the top's drop; its
+cause is the check's model of a hardened block's pins, and it stands in
+``signoff/pending`` as a tool row (``ir_drop.rst``). The drc note: the
+deck ran on 225 of the die's 1,122 windows, and 150,625 markers lie in 15
+rules that stock blocks break too.
+
+Top, R6
+~~~~~~~
+
+A whole run on R6 (commit a34e92d, with the views of 837bdbe) was stopped
+after ``rtl`` at 30 minutes, once R7 was built; every check that reported
+by then passed, and ``ir`` was open under its tool row. R7 changed the
+top's grid only.

@@ -46,7 +46,8 @@ edge against 862 tracks, and with the channels widened to 11.5 um the router
 oscillated between 8 and 23 violations for 25 minutes before the run was
 stopped. R4 keeps the views without wire delay. Flat timing on extracted
 wires at both levels stands in for their accuracy, and the routing of the
-top with accurate views is open.
+top with accurate views was left open here and done in R6
+(``fifth_route.rst``).
 
 Figures
 -------

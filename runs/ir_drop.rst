@@ -1,0 +1,141 @@
+Static IR drop at the top
+=========================
+
+The specification allows 1.0% of static drop in a partition and 2.0% at
+the top, fed from a bump array on M9 (Architecture, Layers). The
+partition's whole sign-off run reads 0.63% (``signoff.rst``). This record
+covers the top.
+
+Sign-off's figure
+-----------------
+
+The top's first whole sign-off run that reached ``ir`` (R5, commit
+f84e490, ``signoff.rst``) failed it::
+
+    FAIL  ir           0 of 2 items passed, 1678 s
+            fail drop/VDD: 12.623 % (at most 2), 88.4 mV at u_quadrant0 (106.368, 445.341)
+            fail drop/VSS: 10.715 % (at most 2), 75 mV at u_quadrant3 (106.368, 58.635)
+            note: static, with ideal supplies: VDD at the 306 points of power.sources; VSS at the 240 points of power.sources
+
+Of the 498 mW that the check solves for, 468.9 mW is the four partitions'
+(117.2 mW each, the figure of the partition's own run). The worst point of
+each rail is a partition's centre. The check's wire currents
+(``ir/VDD.current.csv`` of that run) show where the partitions' current
+enters the grid: on every VDD rail of ``u_quadrant0``, a 191.6 um M6 pin of
+the partition's LEF, the M6 currents run towards x = 106.368 um from both
+sides, up to 7.2 mA a segment, and leave the rail there. That is the
+middle of the rails. The solver that the check drives (OpenROAD's
+``analyze_power_grid``) joins an instance's supply to one node at the
+centre of each of its pin shapes, so each partition's current enters at 17
+points on one line across the partition, where a real partition draws it
+along every rail from its own M5 straps, every 5.4 um.
+
+Two runs of the same check point the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Top grid
+     - ``ir``, VDD
+     - ``ir``, VSS
+     - Run
+   * - R5
+     - M8 and M9 straps every 20 um
+     - 12.623%
+     - 10.715%
+     - whole run, commit f84e490
+   * - R7
+     - M8 and M9 straps every 10 um
+     - 12.621%
+     - 10.715%
+     - ``--only ir,grid,routing,slack,electrical``, commit 9345f35
+
+Twice as many straps on M8 and M9 moved the check's figure by 0.002
+points, so the figure is set around those entry points, not by the top
+layers.
+
+A trial outside the repository (OpenROAD's ``analyze_power_grid``, with the
+per-instance power of the sign-off run, of which 476 mW was matched to
+instances, the same feed points and sheet resistances, and a copy of the
+partition's LEF whose M6 supply rectangles were cut into 5.4 um pieces of
+the same metal) read, for VDD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Rails whole
+     - Rails cut into 5.4 um pieces
+   * - R5
+     - 88.2 mV
+     - 10.8 mV (1.54%)
+   * - R7
+     - 63.1 mV
+     - 5.4 mV (0.77%)
+
+It kept no script in the repository, does not repeat the check's R7
+figure, and stands only as the trial that found the cause.
+
+The ``ir`` item stays open in ``signoff/pending`` as a tool row.
+
+The project's check
+-------------------
+
+``make ir-top`` (``scripts/ir_top.tcl``) solves the top's grid with the
+place-and-route tool's own solver: the top's cells at the typical corner
+with a toggle rate of 0.2 per cycle, each partition at 117.2 mW (its
+sign-off run, ``runs/signoff.csv``), each SRAM at the specification's
+estimate, the feed points that ``scripts/bump_sources.py`` prints from the
+final layout, and each layer's sheet resistance from the platform's
+per-micron values. It solves for 514.0 mW, 3% more than the sign-off run's
+498.1 mW. On R7 this solver gave the same 9.21 mV with the partition's
+rails whole and cut into 5.4 um pieces, so it does not gather a pin's
+current at one point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Top grid
+     - VDD
+     - VSS
+   * - R6
+     - M8 and M9 straps every 20 um
+     - 15.80 mV, 2.257% (fails)
+     - not run
+   * - R7
+     - M8 and M9 straps every 10 um
+     - 9.21 mV, 1.316%
+     - 10.10 mV, 1.443%
+
+On R6, halving the sheet resistance of M8 and M9 in a trial copy of the
+check took the drop to 1.614%, that of M7, V6 and V7 to 1.943%, and that of
+M6 to 2.157%. Nine tenths of the current is the partitions' and crosses M8
+and M9, whose sheet resistance in this kit is M7's (0.40 ohm a square), so
+R7 puts twice as many straps on both, at the same 1.6 um width; the M8 rule
+allows 2.0 um at most. The bump array, 40 um a supply, did not change
+(``scripts/bump_sources.py`` prints the same 306 and 240 points from R7).
+
+With the partition's own 0.63%, the drop from the bumps to a partition's
+cells is under 2.1% on each rail, inside the sum of the two levels'
+shares.
+
+Check that fails
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Result
+   * - ``IR_NET=VDD IR_EDIT=tests/cases/ir_top_one_bump.tcl``, R7
+     - the grid fed from the first bump alone
+     - exit 1, ``ir_top_drop_pct_VDD 427.143``, ``ir_top FAIL``
+
+Not done
+--------
+
+No dynamic drop was solved, and no current density was judged (the kit
+has no current limits). The SRAMs' power is the specification's estimate.
