@@ -55,7 +55,7 @@ extraction read back through SPEF.
    * - setup and hold slack, sign-off ``slack``
      - +14.0 ps, +12.8 ps (whole run)
      - +11.9 ps, +9.9 ps (``--only``)
-     - +10.4 ps, +9.9 ps (``--only``)
+     - +10.4 ps, +9.9 ps (whole run)
      - ``signoff run``
    * - limit misses in the flow's ECO report
      - 0
@@ -115,6 +115,7 @@ set it), skew 45.5 ps, largest register clock slew 54.2 ps; on
 27.8 ps on ``clk``. The partition's figures are those of R4 (259.7 ps,
 35.5 ps, 52.4 ps at SS), since its layout did not change.
 
-``signoff run --only slack,electrical,routing`` passed on R6, and
-``--only ir,grid,routing,slack,electrical`` on R7 passed all but ``ir``,
-which stayed open under its tool row at 12.621% (``ir_drop.rst``).
+``signoff run --only slack,electrical,routing`` passed on R6 and
+``--only grid,routing,slack,electrical`` on R7. The whole sign-off run of
+the top on R7 ended SIGNOFF OPEN, with ``ir`` open under its tool row at
+9.02% of VDD (``signoff.rst``, ``ir_drop.rst``).

@@ -30,7 +30,7 @@ centre of each of its pin shapes, so each partition's current enters at 17
 points on one line across the partition, where a real partition draws it
 along every rail from its own M5 straps, every 5.4 um.
 
-Two runs of the same check point the same way:
+The check's figure on the layouts since:
 
 .. list-table::
    :header-rows: 1
@@ -42,24 +42,31 @@ Two runs of the same check point the same way:
      - Run
    * - R5
      - M8 and M9 straps every 20 um
-     - 12.623%
-     - 10.715%
-     - whole run, commit f84e490
-   * - R7
-     - M8 and M9 straps every 10 um
+     - 12.623% (88.4 mV)
+     - 10.715% (75.0 mV)
+     - whole run, commit b372509
+   * - R6
+     - M8 and M9 straps every 20 um
      - 12.621%
      - 10.715%
-     - ``--only ir,grid,routing,slack,electrical``, commit 9345f35
+     - whole run stopped after ``rtl``, commit a34e92d
+   * - R7
+     - M8 and M9 straps every 10 um
+     - 9.023% (63.2 mV)
+     - 7.662% (53.6 mV)
+     - whole run, commit b71c372
 
-Twice as many straps on M8 and M9 moved the check's figure by 0.002
-points, so the figure is set around those entry points, not by the top
-layers.
+The worst point stayed at the partitions' centres. A ``--only
+ir,grid,routing,slack,electrical`` run on R7 in a scratch checkout passed
+``ir``, but its solver gave each partition 0 W, since that checkout had no
+sign-off run of the partition (29.4 mW solved in all), so it does not count.
 
 A trial outside the repository (OpenROAD's ``analyze_power_grid``, with the
 per-instance power of the sign-off run, of which 476 mW was matched to
-instances, the same feed points and sheet resistances, and a copy of the
+instances, the same feed points and sheet resistances) repeated the
+check's VDD figure within 0.2 mV on R5 and R7, and with a copy of the
 partition's LEF whose M6 supply rectangles were cut into 5.4 um pieces of
-the same metal) read, for VDD:
+the same metal it read:
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +81,8 @@ the same metal) read, for VDD:
      - 63.1 mV
      - 5.4 mV (0.77%)
 
-It kept no script in the repository, does not repeat the check's R7
-figure, and stands only as the trial that found the cause.
+It kept no script in the repository and stands only as the trial that
+found the cause.
 
 The ``ir`` item stays open in ``signoff/pending`` as a tool row.
 

@@ -17,16 +17,16 @@ bwm_quadrant,wire_length_um,436167
 levin_bwm,bench_lane_throughput_pct,100
 levin_bwm,bench_latency_cycles,8
 levin_bwm,bench_throttle_update_cycles,69
-levin_bwm,cell_area_um2,8018.29
+levin_bwm,cell_area_um2,8154.29
 levin_bwm,core_area_um2,106393
 levin_bwm,die_area_um2,107166
 levin_bwm,excepted_endpoints,1028
 levin_bwm,exceptions,8
-levin_bwm,hold_slack_ns,0.012774
+levin_bwm,hold_slack_ns,0.009938
 levin_bwm,max_delays_ns,0.909
 levin_bwm,period_ns,0.909
-levin_bwm,power_mw,498.06
-levin_bwm,setup_slack_ns,0.014045
-levin_bwm,synth_cells,32099
+levin_bwm,power_mw,498.332
+levin_bwm,setup_slack_ns,0.010433
+levin_bwm,synth_cells,31719
 levin_bwm,timed_endpoints,46122
-levin_bwm,wire_length_um,489602
+levin_bwm,wire_length_um,512731

@@ -244,3 +244,49 @@ A whole run on R6 (commit a34e92d, with the views of 837bdbe) was stopped
 after ``rtl`` at 30 minutes, once R7 was built; every check that reported
 by then passed, and ``ir`` was open under its tool row. R7 changed the
 top's grid only.
+
+Top, R7
+~~~~~~~
+
+The whole run on R7 (commit b71c372, ``-j 8 --record``, 56 minutes)::
+
+    PASS  placement    4 of 4 items passed, 52 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 84 s
+    PASS  design       14 of 14 items passed, 105 s
+    PASS  equiv        6 of 6 items passed, 184 s
+    PASS  parasitics   3 of 3 items passed, 261 s
+    PASS  electrical   13 of 13 items passed, 264 s
+    PASS  slack        36 of 36 items passed, 268 s
+    PASS  corners      11 of 11 items passed, 281 s
+    PASS  crossings    5 of 5 items passed, 308 s
+    PASS  macros       15 of 15 items passed, 782 s
+    PASS  bench        12 of 12 items passed, 827 s
+    PASS  routing      6 of 6 items passed, 909 s
+    PASS  lvs          7 of 7 items passed, 922 s
+    PASS  power        3 of 3 items passed, 1218 s
+    PASS  coverage     3 of 3 items passed, 1275 s
+    PASS  gatesim      18 of 18 items passed, 1418 s
+    OPEN  ir           0 of 2 items passed, 1520 s
+            fail drop/VDD: 9.0229 % (at most 2), 63.2 mV at u_quadrant0 (106.368, 445.341) [open: tool: ...]
+            fail drop/VSS: 7.6619 % (at most 2), 53.6 mV at u_quadrant3 (106.368, 58.635) [open: tool: ...]
+    PASS  rtl          7 of 7 items passed, 1924 s
+    PASS  exceptions   3 of 3 items passed, 2715 s
+    PASS  clocks       13 of 13 items passed, 2715 s
+    PASS  constrained  19 of 19 items passed, 2717 s
+    PASS  sdc          22 of 22 items passed, 2722 s
+    PASS  mutants      2 of 2 items passed, 3045 s
+    PASS  drc          3 of 3 items passed, 3359 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN levin_bwm (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: setup +10.4 ps, hold +9.9 ps, power 498.3 mW, cell area
+8,154 um², 46,122 timed endpoints, 8 exceptions, 512,731 um of wire; the
+drc deck ran on 225 of 1,122 windows, with 185,132 markers in the 15 rules
+that stock blocks break too. ``--record`` replaced the top's row of
+``runs/signoff.csv`` with these figures. The one open item is the tool row
+for ``ir``; the project's own check reads 1.32% (VDD) and 1.44% (VSS) on
+the same layout (``ir_drop.rst``).
