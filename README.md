@@ -12,13 +12,20 @@ on a clock divided by two.
 
 ![routed top level](runs/levin_bwm_route.png)
 
-The design is **not signed off**. Both levels are routed with no router
-DRC violation and streamed to GDS (run R5). The partition's whole sign-off
-run says SIGNOFF PASS (28 checks). At the top, the crossing, slack,
-electrical, routing and gate-level checks pass by `signoff run --only` on
-the layouts that led to R5, but no whole run of the top on R5 has finished;
-flat timing across both levels misses setup by 2.9 ps on one partition
-input ([runs/fourth_route.rst](runs/fourth_route.rst),
+The design is **not signed off**: the top's sign-off has one open item,
+and the four-state reset run of the top misses (`axi_aclk` is unknown for
+4 cycles after the first release). Both levels are routed with no router
+DRC violation and streamed to GDS (run R7). The partition's whole sign-off
+run says SIGNOFF PASS (28 checks; commit 81775ed, on the partition layout
+that R7 keeps, whose timing views alone were written again since), and the
+top's says SIGNOFF OPEN (28 checks passed, `ir` open). The sign-off
+command's IR check takes each partition's current at the middle of its
+supply rails and reads 9.02% of drop at the top against 2.0%; the
+project's own IR check reads 1.32% (VDD) and 1.44% (VSS), and the item
+stands in `signoff/pending` as a tool row
+([runs/ir_drop.rst](runs/ir_drop.rst)). Flat timing across both levels
+passes in both modes at SS aged and FF
+([runs/fifth_route.rst](runs/fifth_route.rst),
 [runs/signoff.rst](runs/signoff.rst)). Open items stand in
 `signoff/pending`.
 
@@ -32,24 +39,24 @@ unchanged by it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | partition +11.7 ps (sign-off); top +14.5 ps (`--only slack`, before R5); flat across both levels -2.9 ps on one endpoint (pending) | R5 |
-| Hold at FF fresh and SS aged | >= 0 | partition +9.4 ps (sign-off, FF); top +11.2 ps (`--only slack`, before R5); flat +9.7 ps (FF) | R5 |
+| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | partition +11.7 ps, top +10.4 ps (sign-off); flat across both levels +4.2 ps | R5 partition, R7 top |
+| Hold at FF fresh and SS aged | >= 0 | partition +9.4 ps, top +9.9 ps (sign-off); flat +9.7 ps (FF), +22.8 ps (SS) | R5 partition, R7 top |
 | Lanes per partition | 2 to 4 | 4 | S1 |
-| Cells per partition / top | about 70,000 / 30,000 | 55,252 / 31,719 synthesized | R4 |
+| Cells per partition / top | about 70,000 / 30,000 | 55,252 / 31,719 synthesized | sign-off, R5 / R7 |
 | Latency, accept to verdict | at most 10 cycles | 8 cycles | partition sign-off bench, R4 |
 | Lane throughput | 100% | 100% | partition sign-off bench, R4 |
 | Throttle update after a sublink loss | at most 600 cycles | 69 cycles | partition sign-off bench, R4 |
-| Max transition, aged | 150 ps data, 70 ps clock | partition: electrical passes at sign-off; largest register clock slew 52.4 ps (partition), 49.6 ps (top) | R4, clock reports |
-| Clock skew, insertion delay at SS | reported | partition 35.5 ps, 259.7 ps; top 34.9 ps, 375.9 ps | R4, clock reports |
-| Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 96.1% | R4 / R5 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.63%; top (bump array on M9) not measured yet, its run was stopped before `ir` | R4 sign-off |
-| SLVT share | at most 35% of cells | partition 7.5%, top 6.4% of placed cells | R4 layout check |
-| Top channels | at most 12 um | 10.24 um widest | R4 layout check |
-| Scan chains | at most 1,000 flops | 13 a partition, 62 at the top, longest 982; every chain flushed with no error | R4 scan shift |
+| Max transition, aged | 150 ps data, 70 ps clock | electrical passes at sign-off at both levels; largest register clock slew 52.4 ps (partition), 54.2 ps (top) | R5 partition, R7 top, clock reports |
+| Clock skew, insertion delay at SS | reported | partition 35.5 ps, 259.7 ps; top 45.5 ps, 453.9 ps on `clk` | R4 partition, R7 top, clock reports |
+| Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 97.3% | R4 / R7 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.63% (sign-off); top 1.32% VDD, 1.44% VSS (`make ir-top`), sign-off 9.02% (tool row, pending) | R4 partition, R7 top |
+| SLVT share | at most 35% of cells | partition 7.5%, top 4.9% of placed cells | R7 layout check |
+| Top channels | at most 12 um | 10.24 um widest | R7 layout check |
+| Scan chains | at most 1,000 flops | 13 a partition (longest 982), 10 of the top's own (longest 933), 62 at the top in all; every chain flushed with no error | R7 scan shift |
 | Four-state reset run | no control output unknown after reset | partition: none; top: `axi_aclk` for 4 cycles after the first release (pending) | four-state run |
 | Coverage | 90% lines and branches | partition 100% / 99.27%, top 100% / 98.83% | d9d46c6 |
 | Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 27 / 14 | d9d46c6 |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top: no whole run on R5 yet, items listed in `signoff/pending` | R5 |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R5 partition, R7 top |
 
 Flow figures rest on the typical-only SRAM views and are estimates there.
 Each figure names its run in [runs/runs.rst](runs/runs.rst).
@@ -71,7 +78,8 @@ each placed layout; the layout check of the floorplan and scan targets and
 the clock-layer report; an equivalence proof of each final netlist against
 its RTL; the sign-off command's layout and timing checks on each routed
 level (`make routed`); the scan shift through every chain; flat timing in
-both modes at SS aged and FF; and the clock reports. An own check whose miss
+both modes at SS aged and FF; the clock reports; and the top's static IR
+drop (`make ir-top`). An own check whose miss
 is listed in `signoff/pending` passes CI with a note; any other failure
 fails it.
 
