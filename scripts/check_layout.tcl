@@ -6,19 +6,7 @@
 #   [CHECK_SETUP=flow/bwm_quadrant/setup.tcl] [CHECK_EDIT=tests/cases/x.tcl] \
 #   <router> -exit scripts/check_layout.tcl
 
-set failures {}
-
-proc figure {key value} {
-    puts "$key $value"
-}
-
-proc require {key condition} {
-    global failures
-    if {!$condition} {
-        puts "FAIL $key"
-        lappend failures $key
-    }
-}
+source scripts/verdict.tcl
 
 proc layer_number {name} {
     if {![regexp {^M(\d+)$} $name -> number]} {
@@ -73,16 +61,11 @@ if {[catch {
 
     # layout
     set kit build/kit
-    read_lef $kit/lef/asap7_tech.lef
-    foreach flavor {L R SL} {
-        read_lef $kit/lef/asap7sc7p5t_28_${flavor}.lef
-    }
-    foreach macro $macros {
-        read_lef $kit/lef/$macro.lef
-    }
+    set block_lefs {}
     foreach block $blocks {
-        read_lef build/$block/$block.lef
+        lappend block_lefs build/$block/$block.lef
     }
+    read_kit_lefs $kit $macros $block_lefs
     read_def $def
     if {[info exists ::env(CHECK_EDIT)]} {
         source $::env(CHECK_EDIT)
@@ -409,9 +392,4 @@ if {[catch {
     exit 2
 }
 
-if {[llength $failures]} {
-    puts "check_layout FAIL [join $failures { }]"
-    exit 1
-}
-puts "check_layout PASS"
-exit 0
+finish_check check_layout

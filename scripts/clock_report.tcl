@@ -3,23 +3,7 @@
 # CLOCK_INPUTS holds LEVEL/eco.odb and, for each hardened block of the
 # level, BLOCK/BLOCK.lef and BLOCK/BLOCK_ROLE.lib.
 
-set failures {}
-
-proc figure {key value} {
-    puts "$key $value"
-}
-
-proc require {key condition} {
-    global failures
-    if {!$condition} {
-        puts "FAIL $key"
-        lappend failures $key
-    }
-}
-
-proc ps {value} {
-    format %.1f $value
-}
+source scripts/verdict.tcl
 
 proc plain {name} {
     string map {\\/ /} $name
@@ -83,26 +67,14 @@ if {[catch {
     }
 
     # views, one corner a session
-    read_lef $kit/lef/asap7_tech.lef
-    foreach flavor {L R SL} {
-        read_lef $kit/lef/asap7sc7p5t_28_${flavor}.lef
-    }
-    foreach macro $macros {
-        read_lef $kit/lef/$macro.lef
-    }
+    set block_lefs {}
     foreach view $blocks {
-        read_lef $inputs/$view/$view.lef
+        lappend block_lefs $inputs/$view/$view.lef
     }
+    read_kit_lefs $kit $macros $block_lefs
     set folder [dict get {slow SS fast FF} $role]
     define_corners $role
-    foreach flavor {L R SL} {
-        foreach family {AO INVBUF OA SEQ SIMPLE} {
-            read_liberty -corner $role $kit/lib/$folder/asap7sc7p5t_${family}_${flavor}VT_${folder}.lib
-        }
-    }
-    foreach macro $macros {
-        read_liberty -corner $role $kit/lib/$macro.lib
-    }
+    read_kit_liberty $kit $role $folder $macros
     foreach view $blocks {
         read_liberty -corner $role $inputs/$view/${view}_$role.lib
     }
@@ -225,9 +197,4 @@ if {[catch {
     exit 2
 }
 
-if {[llength $failures]} {
-    puts "clock_report FAIL [join $failures { }]"
-    exit 1
-}
-puts "clock_report PASS"
-exit 0
+finish_check clock_report

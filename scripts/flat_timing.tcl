@@ -2,23 +2,7 @@
 #   [FLAT_EDIT=tests/cases/x.tcl] <router> -exit scripts/flat_timing.tcl
 # FLAT_INPUTS holds LEVEL/eco.v and LEVEL/final.spef of every level.
 
-set failures {}
-
-proc figure {key value} {
-    puts "$key $value"
-}
-
-proc require {key condition} {
-    global failures
-    if {!$condition} {
-        puts "FAIL $key"
-        lappend failures $key
-    }
-}
-
-proc ps {value} {
-    format %.1f $value
-}
+source scripts/verdict.tcl
 
 if {[catch {
     set mode $::env(FLAT_MODE)
@@ -64,14 +48,7 @@ if {[catch {
     # one corner a session
     set folder [dict get {slow SS fast FF} $role]
     define_corners $role
-    foreach flavor {L R SL} {
-        foreach family {AO INVBUF OA SEQ SIMPLE} {
-            read_liberty -corner $role $kit/lib/$folder/asap7sc7p5t_${family}_${flavor}VT_${folder}.lib
-        }
-    }
-    foreach macro [lsort -unique $all_macros] {
-        read_liberty -corner $role $kit/lib/$macro.lib
-    }
+    read_kit_liberty $kit $role $folder [lsort -unique $all_macros]
 
     # Partitions are linked as their netlists, so no view of theirs is read.
     # A partition module that is missing would be linked as an empty box
@@ -205,9 +182,4 @@ if {[catch {
     exit 2
 }
 
-if {[llength $failures]} {
-    puts "flat_timing FAIL [join $failures { }]"
-    exit 1
-}
-puts "flat_timing PASS"
-exit 0
+finish_check flat_timing

@@ -24,19 +24,7 @@
 # Prints ir_top_* figures; exit 1 on a drop over the limit, 2 when the
 # check cannot run.
 
-set failures {}
-
-proc figure {key value} {
-    puts "$key $value"
-}
-
-proc require {key condition} {
-    global failures
-    if {!$condition} {
-        puts "FAIL $key"
-        lappend failures $key
-    }
-}
+source scripts/verdict.tcl
 
 # the specification's share of the top (Architecture, Layers), percent
 set limit_pct 2.0
@@ -91,30 +79,18 @@ if {[catch {
     }
 
     # views
-    read_lef $kit/lef/asap7_tech.lef
-    foreach flavor {L R SL} {
-        read_lef $kit/lef/asap7sc7p5t_28_${flavor}.lef
-    }
-    foreach macro $macros {
-        read_lef $kit/lef/$macro.lef
-    }
+    set block_lefs {}
     foreach partition $partitions {
         foreach path [list $inputs/$partition/$partition.lef $inputs/$partition/${partition}_typical.lib] {
             if {![file exists $path]} {
                 error "missing $path"
             }
         }
-        read_lef $inputs/$partition/$partition.lef
+        lappend block_lefs $inputs/$partition/$partition.lef
     }
+    read_kit_lefs $kit $macros $block_lefs
     define_corners typical
-    foreach flavor {L R SL} {
-        foreach family {AO INVBUF OA SEQ SIMPLE} {
-            read_liberty -corner typical $kit/lib/TT/asap7sc7p5t_${family}_${flavor}VT_TT.lib
-        }
-    }
-    foreach macro $macros {
-        read_liberty -corner typical $kit/lib/$macro.lib
-    }
+    read_kit_liberty $kit typical TT $macros
     foreach partition $partitions {
         read_liberty -corner typical $inputs/$partition/${partition}_typical.lib
     }
@@ -221,8 +197,4 @@ if {[catch {
     exit 2
 }
 
-if {[llength $failures]} {
-    puts "ir_top FAIL [join $failures { }]"
-    exit 1
-}
-puts "ir_top PASS"
+finish_check ir_top
