@@ -634,7 +634,17 @@ to about 217 um. The width for a synthesized cell area A is
 (A / 0.62 + 3,184) / 92 um. The partition synthesized to 7,919 um² of
 cells at 4 lanes (run P2), which gives (7,919 / 0.62 + 3,184) / 92 = 173 um.
 The layout uses 192.7 x 92.9 um, 62% at the floorplan, which leaves room for
-the scan, clock and repair cells (74.6% after placement).
+the scan, clock and repair cells.
+
+The floorplan sizes the core from the synthesized cell area, with every flop
+counted as the scan flop that replaces it, so the figure holds after the
+swap. The row count is fixed at 340 (91.8 um) and the width is rounded up to
+a whole site of 0.054 um. The starting utilization, standard cell area of the
+floorplan's database (tap cells left out) over the core less the macros,
+therefore lies below 62% by at most one site column: 0.054 x 91.8 = 5.0 um²
+of about 14,400 um², or 0.02 point. The layout check holds it within 0.1
+point of 62%, which is that column and the rounding of the figure, and
+reports the utilization after placement without a limit.
 
 Band
 ~~~~

@@ -1,11 +1,3 @@
-# Holds a placed level and its flow settings to the floorplan and scan
-# targets.  Figures print as "key value"; every miss prints "FAIL key" and
-# the script ends with exit 1.  Any error ends it with exit 2.
-#
-#   CHECK_LEVEL=bwm_quadrant CHECK_DEF=build/bwm_quadrant/place.def \
-#   [CHECK_SETUP=flow/bwm_quadrant/setup.tcl] [CHECK_EDIT=tests/cases/x.tcl] \
-#   <router> -exit scripts/check_layout.tcl
-
 source scripts/verdict.tcl
 
 proc layer_number {name} {
@@ -38,13 +30,17 @@ if {[catch {
         set top_signal_layer 6
         set trunk_layers {5 6}
         set outline {190 230 85 100}
+        set start_target 62.0
+        # one site column of the core and the rounding of the figure
+        set start_tolerance 0.1
     } else {
         set top_signal_layer 7
         set trunk_layers {6 7}
         set outline {205 250 460 530}
+        set start_target ""
     }
+    set floorplan_def [file join [file dirname $def] floorplan.def]
     set slvt_limit 35.0
-    set utilization_limit 80.0
     set chain_limit_target 1000
     set channel_limit 12.0
 
@@ -116,8 +112,44 @@ if {[catch {
     figure utilization_pct [format %.1f $utilization]
     figure slvt_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]]
     require unplaced [expr {$unplaced == 0}]
-    require utilization_pct [expr {$utilization <= $utilization_limit}]
     require slvt_pct [expr {100.0 * $slvt / max(1, $cells) <= $slvt_limit}]
+
+    # starting utilization, from the cells of the floorplan's database
+    if {$start_target ne ""} {
+        if {![file exists $floorplan_def]} {
+            error "missing $floorplan_def"
+        }
+        set start_area 0.0
+        set components 0
+        set handle [open $floorplan_def]
+        while {[gets $handle line] >= 0} {
+            if {[string match "COMPONENTS *" $line]} {
+                set components 1
+                continue
+            }
+            if {[string match "END COMPONENTS*" $line]} {
+                break
+            }
+            if {!$components || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+                continue
+            }
+            set master [[ord::get_db] findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "unknown master $master_name in $floorplan_def"
+            }
+            if {[$master isBlock] || [string match TAPCELL* $master_name] || [string match *FILLER* $master_name]} {
+                continue
+            }
+            set start_area [expr {$start_area + [$master getWidth] * [$master getHeight] / $units / $units}]
+        }
+        close $handle
+        if {!$components || $start_area == 0.0} {
+            error "no cells in $floorplan_def"
+        }
+        set start_utilization [expr {100.0 * $start_area / ($core_area - $macro_area)}]
+        figure start_utilization_pct [format %.2f $start_utilization]
+        require start_utilization_pct [expr {abs($start_utilization - $start_target) <= $start_tolerance}]
+    }
 
     # keep-outs: no cell within a macro's halo
     lassign $macro_halo halo_x halo_y
