@@ -28,3 +28,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeregfile_64x64 = 0.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 18000

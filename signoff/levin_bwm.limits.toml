@@ -68,3 +68,7 @@ max = 10
 [[goal]]
 figure = "bench_max_throttle_update_cycles"
 max = 600
+
+[[goal]]
+figure = "die_area_um2"
+max = 108000
