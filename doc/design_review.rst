@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice against the requirements. Each row below is a
 case that fails in the plan as it was written, worked through step by step,
 with the fix that the Specification and the Interface now carry. Testbench runs
-are named by their ``+test`` argument. A run or check marked pending does
-not exist yet.
+are named by their ``+test`` argument. A covering run that still misses
+is named with its miss, which stands as an open item in ``signoff/pending``.
 
 First review
 ------------
@@ -71,7 +71,11 @@ First review
      - The divider runs through every reset. A two-cycle clear at the start
        of each core reset sets its phase.
      - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_transfer``.
-       Four-state simulation (pending).
+       The four-state reset run at 6390a51 (record "Four-state reset run")
+       passes the partition and misses at the top: ``axi_aclk`` is unknown
+       for 4 ``clk`` cycles after the first release of ``rst_n``, because
+       the clear at the start of a reset has no effect from an unknown
+       start. This is an open item.
    * - R7
      - medium
      - Swapping active and shadow at the end of a pass left the shadow with
@@ -115,8 +119,11 @@ First review
        most 1,000.
      - Chain count from the flop count at the first synthesis: 13 a
        partition and 10 at the top (12,292 and 9,136 flops).
-     - Layout check in CI (longest chains 982 and 933 in run R1); the scan
-       shift simulation through every chain is pending.
+     - Layout check in CI (longest chains 982 and 933 in run R1). Scan
+       shift through every chain of the final netlists at 6390a51 (record
+       "Scan shift runs") and again on R7 (record "Fifth route (R6, R7)"):
+       13 chains in the partition and 62 at the top, longest 982, every
+       chain flushed with no error.
 
 Second review
 -------------
@@ -161,8 +168,11 @@ Second review
      - A generated clock on the ``axi_aclk`` port, with the AXI port delays
        referenced to it.
      - The early sign-off run's sdc check in CI, which holds the AXI
-       budgets to the ``axi_aclk`` clock; port timing of the routed top is
-       pending
+       budgets to the ``axi_aclk`` clock. The top's whole sign-off run on
+       R7 at b71c372 (record "Sign-off runs", section "Top, R7") passes
+       ``slack`` and ``sdc`` with these budgets, worst setup +10.4 ps and
+       hold +9.9 ps. Flat timing of both levels on R7 passes in both modes,
+       in func +4.2 ps of setup at SS aged and +9.7 ps of hold at FF.
    * - S5
      - high
      - An asynchronous reset assertion reached registers with synchronous
