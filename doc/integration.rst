@@ -1,11 +1,64 @@
 Integration
 ===========
 
-``levin_bwm`` is a hard macro of about 225 x 500 um on ASAP7. It takes one
-core clock and two resets, forwards the AXI4-Lite clock that it derives from
-the core clock, and receives 256 asynchronous sublink status bits. The ports
-and registers are specified in the Interface and the design in the
-Specification. This document lists what the chip must provide.
+``levin_bwm`` is a hard macro of 213 x 504 um on ASAP7 (107,166 um² in the
+top's sign-off run on R7). It holds four hardened copies of the partition
+``bwm_quadrant`` and the top band between them. It takes one core clock
+and two resets, forwards the AXI4-Lite clock that it derives from the core
+clock, and receives 256 asynchronous sublink status bits. Signals use M1 to
+M7 and the power grid M8 and M9, so no chip wiring may cross the block. The
+ports and registers are given in the Interface and the design in the
+Specification. This document gives what the chip must provide and what was
+verified.
+
+The block is not signed off. The partition's whole sign-off run at 81775ed
+ends SIGNOFF PASS, and the top's on R7 at b71c372 ends SIGNOFF OPEN with
+one open item, the IR drop figure of the sign-off command. The four-state
+reset run of the top misses on ``axi_aclk``. Both items are described under
+`Open items`_.
+
+Floorplan
+---------
+
+From north to south the block holds quadrants 0 and 1, the band and
+quadrants 2 and 3. The band holds the top's logic and its three SRAMs.
+Quadrants 0 and 1 are placed unrotated (R0), and quadrants 2 and 3 are
+mirrored north to south (MX), so that the partition's south edge, which
+carries its broadcast, read-back, clock, reset and scan control pins, faces
+the band in quadrants 1 and 2. The partition is 193 x 93 um (17,895 um² in
+the partition's sign-off record). Channels surround the partitions and hold
+the top's port buffers, and the widest is 10.24 um (layout check on R7).
+
+Pins
+----
+
+Each quadrant's lane and scan pins stand beside it, quadrant 0 northmost.
+The layers below are those of the layout of R7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - ``ing_valid``, ``ing_ready`` and ``ing_desc`` of each quadrant's four
+       lanes (392 a quadrant) and ``scan_in`` of its 13 chains beside it.
+       ``clk``, ``rst_n``, ``scan_mode``, ``scan_en`` and ``scan_in`` of the
+       top's own 10 chains at the band.
+   * - east
+     - M4
+     - ``vrd_*`` of each quadrant's four lanes (416 a quadrant) and
+       ``scan_out`` of its 13 chains beside it. ``scan_out`` of the top's
+       own 10 chains at the band.
+   * - north
+     - M5
+     - ``s_axi_*`` (128), ``axi_aclk``, ``axi_aresetn``, ``link_up`` (256),
+       ``irq``, ``err_rail`` (2)
+   * - whole block
+     - M9
+     - ``VDD``, ``VSS``
 
 Clocks
 ------
@@ -15,29 +68,65 @@ Clocks
 
    * - Port
      - Direction
-     - Provide or use
+     - Functional use
+     - Scan shift
    * - ``clk``
      - in
-     - 1.1 GHz (0.909 ns) in functional use, 100 MHz in scan shift. It must
-       run before and during every reset.
+     - 0.909 ns (1.1 GHz)
+     - 10 ns (100 MHz)
    * - ``axi_aclk``
      - out
-     - ``clk`` divided by 2, high for one ``clk`` half-period in two cycles.
-       The AXI4-Lite master or interconnect segment on ``s_axi_*`` must be
-       clocked from this pin, and ``axi_aresetn`` must be timed to it.
+     - ``clk`` divided by 2, period 1.818 ns
+     - a copy of ``clk``
    * - ``link_up[255:0]``
      - in
-     - asynchronous, no clock needed. A change must stay stable for 8
-       ``clk`` cycles to count toward the update bound.
+     - asynchronous, no clock
+     - asynchronous, no clock
+
+``clk`` must run before and during every reset. Its mean insertion delay to
+the top's registers is 453.9 ps at SS and 240.6 ps at FF, with 45.5 ps and
+38.8 ps of skew (clock report on R7).
+
+``axi_aclk`` is made by a clock gate on ``clk`` that passes every second
+pulse, and is forwarded through a port buffer to the north edge. It rises
+with every second rising edge of ``clk`` and stays high for one ``clk``
+half-period, so its duty cycle is one quarter. Only its rising edge is used
+inside, and the chip must use only the rising edge as well. The AXI4-Lite
+master or interconnect segment on ``s_axi_*`` must be clocked from this
+pin. The delay from the gate to the pin is part of every AXI port budget,
+since the budgets count from the pin. Inside, the AXI clock reaches its
+registers at a mean of 462.6 ps at SS (clock report on R7), and
+``axi_aclk`` drives no register of the block.
+
+The divider runs through every reset. At the start of each core reset it is
+cleared for two ``clk`` cycles and at its end for one, and each clear
+stretches one ``axi_aclk`` period to 3 or 4 ``clk`` periods. The AXI logic
+of the chip must accept these longer periods. From power-up the phase of
+``axi_aclk`` is known only from 4 ``clk`` cycles after the first release of
+``rst_n`` (an open item).
+
+A ``link_up`` change must stay stable for 8 ``clk`` cycles to count toward
+the update bound of 600 cycles (69 cycles measured by the partition's
+sign-off testbench on R4).
 
 Resets
 ------
 
-``rst_n`` resets the core and may be asserted and released at any time, since
-it is synchronized inside in both directions. ``axi_aresetn`` resets the AXI
-domain and is driven synchronously to ``axi_aclk``. Because ``axi_aclk`` runs
-through every reset, the AXI system can hold and release its reset on
-``axi_aclk`` edges as usual.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Active
+     - Timing
+     - Minimum length
+   * - ``rst_n``
+     - low
+     - asynchronous, synchronized inside in assertion and release
+     - 32 ``clk`` cycles
+   * - ``axi_aresetn``
+     - low
+     - synchronous to ``axi_aclk``, also synchronized inside
+     - 16 ``axi_aclk`` cycles
 
 The power-on sequence is:
 
@@ -47,111 +136,180 @@ The power-on sequence is:
    for at least 16 ``axi_aclk`` cycles;
 4. release both, in either order.
 
-``ing_ready`` rises 140 ``clk`` cycles after the first edge that samples
-``rst_n`` high. Core-domain registers answer SLVERR until ``CORE_STATUS`` bit
-0 reads 0. Either reset may also be applied alone, with the effects given in
-the Interface.
+``ing_ready`` rises in every lane 140 ``clk`` cycles after the first edge
+that samples ``rst_n`` high (``RESET_TO_READY``, 140 in the four-state reset
+run). Core-domain registers answer SLVERR until ``CORE_STATUS`` bit 0 reads
+0. Either reset may be applied alone, with the effects given in the
+Interface. In scan shift ``scan_mode`` bypasses both synchronizers, and the
+resets act directly as inputs on ``clk``.
 
-Port timing
------------
+Port budgets
+------------
 
-Budgets on ``clk`` count from the clock's mean arrival at the block's port
-registers, and the Liberty model carries the block's clock latency to the
-``clk`` pin. Budgets on ``axi_aclk`` count from that pin. The block is timed
-with a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output.
+Budgets on ``clk`` count from the mean clock arrival at the block's
+registers, so the insertion delay given under `Clocks`_ lies between the
+``clk`` pin and the edge that the budgets count from. Budgets on
+``axi_aclk`` count from that pin. Each input is timed as driven by a
+``BUFx2_ASAP7_75t_R`` and each output with a 10 fF load.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget for the chip
+     - Inputs, valid after the edge (latest, earliest)
+     - Outputs, time left to the receiver before the next edge
    * - ``ing_valid``, ``ing_desc``
      - ``clk``
-     - valid at the pin at most 410 ps after the edge, held 0 ps after it
-   * - ``ing_ready``, ``vrd_*``
+     - 410 ps, 0 ps
+     -
+   * - ``ing_ready``, ``vrd_*``, ``err_rail``
      - ``clk``
-     - the receiver may use 360 ps before the next edge
+     -
+     - 360 ps, hold 0 ps
    * - ``s_axi_*`` inputs
      - ``axi_aclk``
-     - valid at the pin at most 0.9 ns after the edge, held 0 ns after it
-   * - ``s_axi_*`` outputs
+     - 0.9 ns, 0 ns
+     -
+   * - ``s_axi_*`` outputs, ``irq``
      - ``axi_aclk``
-     - the receiver may use 0.9 ns before the next edge
+     -
+     - 0.9 ns, hold 0 ns
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 410 ps, 0 ps
+     - 360 ps, hold 0 ps
    * - ``link_up``
      - none
-     - asynchronous
-   * - ``irq``
-     - ``axi_aclk``
-     - as the ``s_axi_*`` outputs (a level)
-   * - ``err_rail``
-     - ``clk``
-     - as ``vrd_*`` (a level)
+     - at most 0.909 ns from the pin to the first synchronizer stage
+     -
+   * - ``rst_n``, ``axi_aresetn``
+     - none in functional use, ``clk`` in shift
+     - at most 0.909 ns to the synchronizers, and 410 ps, 0 ps in shift
+     -
 
-A descriptor accepted at one edge gives its verdict 8 cycles later, within
-the 10-cycle budget of the crossbar scheduler.
-
-Pins
-----
-
-Descriptor inputs are on the west edge and verdicts on the east edge, each
-lane beside its quadrant (quadrant 0 northmost). Scan inputs are on the west
-edge and scan outputs on the east edge, beside their chains. ``clk``, ``rst_n``, ``scan_mode`` and ``scan_en`` are on the west
-edge at the middle band. The AXI4-Lite port, ``axi_aclk``, ``axi_aresetn``,
-``link_up``, ``irq`` and ``err_rail`` are on the north edge. The layers and
-positions are in the Specification (section "Pins") and in the LEF.
-
-Power
------
-
-The block's supply pins (``VDD``, ``VSS``) are on M9 and must be fed from a
-bump array over the whole block. The block uses M1 to M7 for signals and M8
-and M9 for power, so no chip routing may cross it. The static IR
-drop within the block is held to 3% of the supply on each rail (1.0% in the
-quadrants and 2.0% at the top), measured from ideal sources at a bump
-array on the M9 straps, one 16 um pad of each supply every 40 um. The drop
-in the package and above the pins is the chip's. The macro power used for
-this is 67.3 mW in all (estimates of the requirements). The block's power
-at the sign-off workload is 498.1 mW at the typical corner, 117.2 mW of it
-in each quadrant. The top's drop by the project's own check is 1.32% on
-VDD and 1.44% on VSS, and 0.63% in a quadrant; the sign-off command's
-figure for the top is open (the project's record of the IR drop).
-
-Scan
-----
-
-``scan_mode`` and ``scan_en`` must be tied to 0 in functional use. In shift,
-both are 1 and ``clk`` runs at 100 MHz. ``scan_mode`` then bypasses the reset
-synchronizers, so ``rst_n`` and ``axi_aresetn`` act directly, and makes the
-AXI-domain registers shift on ``clk``. ``scan_in`` and ``scan_out`` have one bit
-a chain (``bwm_pkg::SCAN_CHAINS`` = 62: 13 for each partition, then 10 for
-the top). Chain lengths and the scan order are delivered with the netlist. Only the functional and shift modes are constrained.
-
-Hand-off views
---------------
+An output's hold figure is the hold time that the receiver may require.
+``irq`` and ``err_rail`` are levels. A descriptor accepted at one edge gives
+its verdict 8 cycles later (partition's sign-off testbench on R4).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - full layout of ``levin_bwm`` with the partitions and macros merged
-   * - LEF
-     - abstract with pins, obstructions on M1 to M7 and the M9 supply pins
-   * - Liberty
-     - timing model for each corner: SS aged (setup), FF fresh and SS aged
-       (hold)
-   * - netlist
-     - Verilog of the routed block, scan inserted
-   * - SPEF
-     - parasitics for each corner
-   * - SDC
-     - port constraints of the functional and shift modes
+   * - Check
+     - Run
+     - Setup
+     - Hold
+   * - sign-off ``slack``, top with the partitions as views
+     - R7, b71c372
+     - +10.4 ps
+     - +9.9 ps
+   * - sign-off ``slack``, partition
+     - R4 layout, 81775ed
+     - +11.7 ps
+     - +9.4 ps
+   * - flat timing of both levels on extracted wires, func
+     - R7
+     - +4.2 ps at SS aged
+     - +9.7 ps at FF, +22.8 ps at SS aged
+   * - flat timing, shift at SS aged
+     - R7
+     - +448.6 ps
+     - +20.8 ps
 
-The Makefile is to build all of them from the routed database, and none has
-been built yet. Timing figures in them that depend on the SRAM models are
-estimates, since those models are typical only.
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the M9 straps of the whole block and must be
+fed from a bump array over it: one 16 um pad of each supply every 40 um in
+both directions, the ``VSS`` array offset from the ``VDD`` array by half
+that pitch. The grid has M8 and M9 straps 1.6 um wide every 10 um for each
+supply (R7) and M7 straps every 10.8 um across the partitions, joined to
+their M6 supply pins. A partition has M1 and M2 rails, M5 and M6 straps and
+its supply pins on M6.
+
+The specification allows 3% of static drop on each rail, shared as 1.0% in
+a partition and 2.0% at the top and measured from ideal sources at the
+bumps. The drop in the package and above the pins is the chip's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - Drop
+     - Run
+   * - partition
+     - 1.0%
+     - 0.63% (4.4 mV), sign-off ``ir``
+     - R4 layout, 9d16bc9, passed again at 81775ed
+   * - top, project's check
+     - 2.0%
+     - 1.316% (9.21 mV) on ``VDD``, 1.443% (10.10 mV) on ``VSS``
+     - ``make ir-top`` on R7
+   * - top, sign-off ``ir``
+     - 2.0%
+     - 9.02% on ``VDD``, 7.66% on ``VSS``, open
+     - R7, b71c372
+
+A cell in a partition sees under 2.1% from the bumps on each rail. The
+block draws 498.3 mW at the sign-off workload at the typical corner (R7),
+117.2 mW of it in each partition, of which 87.9 mW are the SRAM views'
+estimates (partition's sign-off record).
+
+Scan
+----
+
+``scan_mode`` and ``scan_en`` must be tied to 0 in functional use. In
+shift both are 1 and ``clk`` runs at 100 MHz. ``scan_mode`` then bypasses
+the reset synchronizers and makes the AXI-domain registers shift on
+``clk``, and every clock gate passes the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - ``scan_mode``
+     - 1
+     - 1 throughout shift
+   * - ``scan_en``
+     - 1
+     - 1 throughout shift
+   * - ``scan_in``, ``scan_out``
+     - 62 each
+     - bit 13q + k is chain k of quadrant q (bits 0 to 51), bits 52 to 61
+       are the top's own chains
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - chains, per partition and in all
+     - 13, 62
+     - scan shift on R7
+   * - longest chain, partition's and top's own
+     - 982, 933 flops
+     - scan shift at 6390a51
+   * - shortest chain
+     - 929 flops
+     - scan shift at 6390a51
+   * - scan flops on chains, on no chain
+     - 60,346, 0
+     - scan shift at 6390a51
+   * - chains with an odd count of inversions
+     - 14
+     - scan shift at 6390a51
+   * - shift of every chain, 1,082 cycles
+     - no error
+     - scan shift on R7
+
+``make scan-shift`` writes the traced table of every chain, with its length,
+inversions and first and last flop. Capture and test patterns were not
+made. The first stages of the ``link_up`` synchronizers and the reset
+synchronizers are on no chain.
 
 Software after reset
 --------------------
@@ -174,3 +332,120 @@ configured it:
 
 After an AXI reset alone, only the AXI-domain registers (``IRQ_ENABLE``,
 ``TICK_DIV``, ``SCRATCH``) need to be written again.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level to ``build/handoff/LEVEL/``
+and lists every file in ``build/handoff/manifest.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the whole layout, with the partitions merged in
+   * - LEF
+     - abstract of the block
+   * - Liberty
+     - timing model at SS aged, SS fresh and FF fresh
+   * - netlist
+     - Verilog of the routed and repaired block, scan inserted
+   * - SPEF
+     - parasitics of the routed block
+   * - SDC
+     - one file for each mode (func and shift)
+   * - routed database
+     - the place-and-route tool's own database
+   * - clock-layer report
+     - the clock trunk wire by layer
+
+The SRAMs have no layout in the kit and are empty cells in the GDS. Timing
+that rests on the SRAM views is an estimate, since those views are typical
+only. No hand-off has been built from a recorded run yet.
+
+Verification
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Result
+   * - whole sign-off, partition
+     - R4 layout, 81775ed
+     - SIGNOFF PASS, 28 checks
+   * - whole sign-off, top
+     - R7, b71c372
+     - SIGNOFF OPEN, 28 passed, ``ir`` open
+   * - flat timing, func and shift, SS aged and FF
+     - R7
+     - passes (table under `Port budgets`_)
+   * - clock reports
+     - R7 top, R4 partition
+     - register clock slew at most 54.2 ps and 52.4 ps at SS, limit 70 ps
+   * - clock trunk wire on the trunk layers
+     - R7 top, R4 partition
+     - 97.3% on M6-M7, 95.6% on M5-M6, at least 90% required
+   * - layout check
+     - R7
+     - SLVT 4.9% of the top's placed cells and 7.5% of the partition's,
+       widest channel 10.24 um
+   * - equivalence of each final netlist to its RTL
+     - R7
+     - both proved equal
+   * - static IR drop, project's check
+     - R7
+     - 1.32% on ``VDD``, 1.44% on ``VSS``
+   * - scan shift through every chain
+     - R7
+     - no error
+   * - four-state reset run of the RTL
+     - 6390a51
+     - partition passes, top misses on ``axi_aclk``
+   * - testbench coverage, lines and branches
+     - d9d46c6
+     - partition 100% and 99.27%, top 100% and 98.83%
+   * - sign-off DRC deck
+     - R7, b71c372
+     - passes, run on 225 of the die's 1,122 windows
+
+These were not run:
+
+* dynamic IR drop, and current density, for which the kit has no limits;
+* the antenna check, which the sign-off command does not apply to the
+  block;
+* in flat timing, crosstalk (couplings are read as grounded capacitance)
+  and the typical corner;
+* scan capture and test patterns;
+* four-state runs of the netlists, and reset runs with longer resets, a
+  second core reset or ``axi_aresetn`` released first;
+* ``make handoff``.
+
+Open items
+----------
+
+These stand in ``signoff/pending``.
+
+``axi_aclk`` after power-up
+   From an unknown start ``axi_aclk`` stays unknown for 4 ``clk`` cycles
+   after ``rst_n`` is first released. The divider's clear at the start of a
+   core reset compares the synchronized reset with its value a cycle
+   before, which is unknown at power-up, so only the clear at the release
+   gives a known phase. In silicon the divider runs in an unknown phase
+   during the first reset and the AXI domain is still cleared. A chip
+   simulation cannot clock its AXI side from ``axi_aclk`` until 4 ``clk``
+   cycles after the first core release, and cannot time an AXI reset
+   against it before then (run record "Four-state reset run").
+
+Top IR drop by the sign-off command
+   The sign-off command's solver takes each partition's current at the
+   centre of each of its M6 supply pins, so all 117.2 mW of a partition
+   enter the grid on one line across its middle. It reads 9.02% on ``VDD``
+   and 7.66% on ``VSS`` on R7 against 2%. A trial with the partition's
+   rails cut into 5.4 um pieces read 0.77% on R7, and the project's own
+   check, whose solver gives the same drop with the rails whole or cut,
+   reads 1.32% and 1.44% (run record "Static IR drop at the top"). The item
+   stays open as a limitation of the tool.
