@@ -152,3 +152,4 @@ equivalence: layout
 		$(PROVE_LEVEL) $$level $(BUILD)/$$level/$$stage.v $(BUILD)/$$level/synth_stages \
 			$(BUILD)/$$level/equivalence || exit 1; \
 	done
+include flow/handoff.mk

@@ -1,0 +1,83 @@
+# Hand-off views of each level from copies of its final results.  No
+# layout is built here: each level needs its results in place and stops
+# where one is missing.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_aged ss_fresh ff_fresh
+HANDOFF_MODES := func shift
+HANDOFF_THREADS := 4
+
+handoff handoff-%: THREADS = $(HANDOFF_THREADS)
+
+# A partition hands off the abstract and timing views that the top was
+# built and signed off with, and adds its fresh corners.  The top's views
+# are all written here.
+handoff_copies = $(if $(filter $(1),$(PARTITIONS)),$(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib))
+handoff_views = $(if $(filter $(1),$(PARTITIONS)),ss_fresh ff_fresh,$(HANDOFF_CORNERS))
+
+# stops the recipe with the tail of a session's log
+define handoff_run
+> $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
+
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $(foreach block,$(HARDENED_$(1)),handoff-$(block))
+	for file in eco.odb eco.v final.def final.spef final.gds $(call handoff_copies,$(1)); do \
+		test -s $(BUILD)/$(1)/$$$$file || { echo "missing $(BUILD)/$(1)/$$$$file"; exit 2; }; \
+	done
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1) $(HANDOFF)/work/$(1)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1) $(HANDOFF)/work/$(1)/clock_inputs/$(1)
+
+# copies of the final results
+	cp -p $(BUILD)/$(1)/eco.odb $(HANDOFF)/$(1)/$(1).odb
+	cp -p $(BUILD)/$(1)/eco.v $(HANDOFF)/$(1)/$(1).v
+	cp -p $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(1).def
+	cp -p $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp -p $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	$(foreach file,$(call handoff_copies,$(1)),cp -p $(BUILD)/$(1)/$(file) $(HANDOFF)/$(1)/ &&) true
+
+# abstract
+	$(if $(call handoff_copies,$(1)),,HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF) \
+		$$(PLACE_AND_ROUTE) scripts/handoff_lef.tcl $(call handoff_run,$(HANDOFF)/logs/$(1)/lef.log))
+
+# timing views from a copy of the constraints without driving cells
+	mkdir -p $(HANDOFF)/work/$(1)/constraints
+	for sdc in $(call constraints_of,$(1)); do \
+		sed '/^\s*set_driving_cell /d' $$$$sdc > $(HANDOFF)/work/$(1)/$$$$sdc || exit 1; \
+	done
+	for corner in $(call handoff_views,$(1)); do \
+		HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$$$corner HANDOFF_DIR=$(HANDOFF) \
+			HANDOFF_VIEW_SDC=$(HANDOFF)/work/$(1)/constraints/$(1).func.sdc \
+			$$(PLACE_AND_ROUTE) scripts/handoff_view.tcl $(call handoff_run,$(HANDOFF)/logs/$(1)/view_$$$$corner.log); \
+	done
+
+# constraints of each mode, as sign-off reads them
+	for mode in $(HANDOFF_MODES); do \
+		env -u LAYOUT_SCAN_FREE HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$$$mode HANDOFF_DIR=$(HANDOFF) \
+			$$(PLACE_AND_ROUTE) scripts/handoff_sdc.tcl $(call handoff_run,$(HANDOFF)/logs/$(1)/sdc_$$$$mode.log); \
+	done
+
+# clock layers and clock reports on the copies
+	tclsh scripts/clock_layers.tcl $(1) $(HANDOFF)/$(1)/$(1).def > $(HANDOFF)/$(1)/clock_layers.txt; \
+		status=$$$$?; cat $(HANDOFF)/$(1)/clock_layers.txt; exit $$$$status
+	ln -s $(abspath $(HANDOFF)/$(1)/$(1).odb) $(HANDOFF)/work/$(1)/clock_inputs/$(1)/eco.odb
+	$(foreach block,$(HARDENED_$(1)),ln -s $(abspath $(HANDOFF)/$(block)) $(HANDOFF)/work/$(1)/clock_inputs/$(block) &&) true
+	for role in slow fast; do \
+		CLOCK_LEVEL=$(1) SIGNOFF_ROLE=$$$$role CLOCK_INPUTS=$(HANDOFF)/work/$(1)/clock_inputs CLOCK_OUT=$(HANDOFF)/work/$(1) \
+			$$(PLACE_AND_ROUTE) scripts/clock_report.tcl > $(HANDOFF)/logs/$(1)/clock_$$$$role.log 2>&1; \
+		status=$$$$?; \
+		grep -E '^(clock_|FAIL |ERROR )' $(HANDOFF)/logs/$(1)/clock_$$$$role.log > $(HANDOFF)/$(1)/clock_$$$$role.txt; \
+		grep -E '^(clock_(skew|insertion_mean|slew_max)|clock_report|FAIL |ERROR )' $(HANDOFF)/$(1)/clock_$$$$role.txt; \
+		[ $$$$status -eq 0 ] || exit 1; \
+		cp $(HANDOFF)/work/$(1)/clock_$(1)_$$$$role.txt $(HANDOFF)/$(1)/clock_report_$$$$role.txt || exit 1; \
+	done
+	rm -rf $(HANDOFF)/work/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+	rmdir $(HANDOFF)/work
+	tclsh scripts/handoff_manifest.tcl flow/handoff.tsv $(HANDOFF) $(HANDOFF)/manifest.tsv
+
