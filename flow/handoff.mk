@@ -1,12 +1,13 @@
-# Hand-off views of each level from copies of its final results.  No
-# layout is built here: each level needs its results in place and stops
-# where one is missing.
+# Hand-off views of each level from copies of its final results, and
+# timing reports on those copies.  No layout is built here: each level
+# needs its results in place and stops where one is missing.
 HANDOFF := $(BUILD)/handoff
+TIMING_REPORTS := $(BUILD)/timing_reports
 HANDOFF_CORNERS := ss_aged ss_fresh ff_fresh
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 
-handoff handoff-%: THREADS = $(HANDOFF_THREADS)
+handoff handoff-% timing-reports timing-reports-%: THREADS = $(HANDOFF_THREADS)
 
 # A partition hands off the abstract and timing views that the top was
 # built and signed off with, and adds its fresh corners.  The top's views
@@ -81,3 +82,26 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 	rmdir $(HANDOFF)/work
 	tclsh scripts/handoff_manifest.tcl flow/handoff.tsv $(HANDOFF) $(HANDOFF)/manifest.tsv
 
+# setup and hold of each mode and corner, one session each, on the hand-off's
+# copies
+define timing_report_rules
+.PHONY: timing-reports-$(1)
+timing-reports-$(1): handoff-$(1)
+	rm -rf $(TIMING_REPORTS)/$(1)
+	mkdir -p $(TIMING_REPORTS)/$(1)
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$$$corner HANDOFF_MODE=$$$$mode HANDOFF_DIR=$(HANDOFF) TIMING_REPORTS=$(TIMING_REPORTS) \
+			$$(PLACE_AND_ROUTE) scripts/timing_report.tcl \
+			$(call handoff_run,$(TIMING_REPORTS)/$(1)/$$$${mode}_$$$$corner.log); \
+		grep -E '^timing_(setup|hold)_wns' $(TIMING_REPORTS)/$(1)/$$$${mode}_$$$$corner.log; \
+	done; done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call timing_report_rules,$(level))))
+
+.PHONY: timing-reports
+timing-reports: $(foreach level,$(LEVELS),timing-reports-$(level))
+	( printf 'level\tmode\tcorner\tsetup_wns_ps\tsetup_failing\thold_wns_ps\thold_failing\tslew\tcapacitance\tfanout\n'; \
+		cat $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+			$(TIMING_REPORTS)/$(level)/$(mode)_$(corner).tsv))) ) > $(TIMING_REPORTS)/summary.tsv
+	column -t $(TIMING_REPORTS)/summary.tsv
