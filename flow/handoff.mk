@@ -73,17 +73,17 @@ handoff-$(1): $(foreach block,$(HARDENED_$(1)),handoff-$(block))
 		cp $(HANDOFF)/work/$(1)/clock_$(1)_$$$$role.txt $(HANDOFF)/$(1)/clock_report_$$$$role.txt || exit 1; \
 	done
 	rm -rf $(HANDOFF)/work/$(1)
+	rmdir --ignore-fail-on-non-empty $(HANDOFF)/work
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
-	rmdir $(HANDOFF)/work
 	tclsh scripts/handoff_manifest.tcl flow/handoff.tsv $(HANDOFF) $(HANDOFF)/manifest.tsv
 
 # setup and hold of each mode and corner, one session each, on the hand-off's
-# copies
+# copies; the whole target renews the hand-off and its manifest first
 define timing_report_rules
 .PHONY: timing-reports-$(1)
 timing-reports-$(1): handoff-$(1)
@@ -100,7 +100,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call timing_report_rules,$(level))))
 
 .PHONY: timing-reports
-timing-reports: $(foreach level,$(LEVELS),timing-reports-$(level))
+timing-reports: handoff $(foreach level,$(LEVELS),timing-reports-$(level))
 	( printf 'level\tmode\tcorner\tsetup_wns_ps\tsetup_failing\thold_wns_ps\thold_failing\tslew\tcapacitance\tfanout\n'; \
 		cat $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 			$(TIMING_REPORTS)/$(level)/$(mode)_$(corner).tsv))) ) > $(TIMING_REPORTS)/summary.tsv
