@@ -56,11 +56,11 @@ if {[catch {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -max_count 3 -digits 1 >> $report
 
-    # worst paths in full at the aged corner
+    # worst path of each group in full at the aged corner, the worst first
     if {$corner eq "ss_aged"} {
         foreach {check side} {setup max hold min} {
-            report_checks -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} \
-                -digits 1 > $out/$name.$check.txt
+            report_checks -path_delay $side -group_path_count 1 -sort_by_slack -format full_clock_expanded \
+                -fields {slew capacitance fanout} -digits 1 > $out/$name.$check.txt
         }
     }
 
