@@ -313,3 +313,4 @@ Records
    mutants
    flat_timing
    signoff
+   timing_reports

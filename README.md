@@ -85,8 +85,10 @@ fails it.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` (and `floorplan`,
 `pdn`, `cts`, `route`, `eco`, `gds`), `make abstract-bwm_quadrant`,
-`make signoff` (the whole sign-off runs), `make pictures`. Results go to
-`build/`.
+`make signoff` (the whole sign-off runs), `make pictures`, `make handoff`
+(the views for chip integration, with a manifest, in `build/handoff/`) and
+`make timing-reports` (setup and hold of each level, mode and corner on
+those views, in `build/timing_reports/`). Results go to `build/`.
 
 ## Tools
 
