@@ -337,7 +337,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level to ``build/handoff/LEVEL/``
-and lists every file in ``build/handoff/manifest.tsv``.
+and lists every file in ``build/handoff/manifest.tsv`` with its size, its
+SHA-256 and a note. The partition hands off the LEF and the slow, typical
+and fast timing views with which the top was built and signed off, and
+adds views at SS fresh and FF fresh.
 
 .. list-table::
    :header-rows: 1
@@ -355,15 +358,22 @@ and lists every file in ``build/handoff/manifest.tsv``.
    * - SPEF
      - parasitics of the routed block
    * - SDC
-     - one file for each mode (func and shift)
+     - one file for each mode (func and shift), resolved by the timer, in
+       ps and fF, with the derates of SS aged (fresh corners take a late
+       cell derate of 1.05, 1.10 on the SRAMs)
    * - routed database
      - the place-and-route tool's own database
+   * - DEF
+     - the routed layout, for tools that cannot read the database
    * - clock-layer report
      - the clock trunk wire by layer
+   * - clock reports
+     - skew, insertion delay and slew at SS aged and FF fresh
 
 The SRAMs have no layout in the kit and are empty cells in the GDS. Timing
 that rests on the SRAM views is an estimate, since those views are typical
-only. No hand-off has been built from a recorded run yet.
+only. The hand-off of the R7 layouts and its timing at each mode and
+corner are recorded in the run record "Hand-off and timing reports".
 
 Verification
 ------------
