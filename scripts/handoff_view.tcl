@@ -6,6 +6,7 @@ if {[catch {
 
     # write_timing_model counts a port's driving cell into every arc, so
     # HANDOFF_VIEW_SDC is a copy of the level's constraints without them.
+    # scan_en stays free (LAYOUT_SCAN_FREE), as in the flow's own views.
     read_sdc $::env(HANDOFF_VIEW_SDC)
     set_propagated_clock [all_clocks]
     write_timing_model -corner $corner -library_name ${level}_$corner $handoff/$level/${level}_$corner.lib
