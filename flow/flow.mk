@@ -79,14 +79,18 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
 endef
 
+# every view of the hardened blocks that a level's stages read
+block_views = $(foreach block,$(HARDENED_$(1)),$(BUILD)/$(block)/$(block).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib $(BUILD)/$(block)/$(block)_$(corner).latency))
+
 define level_rules
 $(call synthesis_rules,$(1))
-$(call stage_rules,$(1),floorplan,$(BUILD)/$(1)/synth.v $(foreach block,$(HARDENED_$(1)),$(BUILD)/$(block)/$(block).lef))
-$(call stage_rules,$(1),pdn,$(BUILD)/$(1)/floorplan.odb)
-$(call stage_rules,$(1),place,$(BUILD)/$(1)/pdn.odb)
-$(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb $(foreach block,$(HARDENED_$(1)),$(BUILD)/$(block)/$(block)_slow.latency))
-$(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb)
-$(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb)
+$(call stage_rules,$(1),floorplan,$(BUILD)/$(1)/synth.v $(call block_views,$(1)))
+$(call stage_rules,$(1),pdn,$(BUILD)/$(1)/floorplan.odb $(call block_views,$(1)))
+$(call stage_rules,$(1),place,$(BUILD)/$(1)/pdn.odb $(call block_views,$(1)))
+$(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb $(call block_views,$(1)))
+$(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb $(call block_views,$(1)))
+$(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb $(call block_views,$(1)))
 
 .PHONY: check-$(1) picture-$(1) clock-layers-$(1)
 clock-layers-$(1): $(BUILD)/$(1)/eco.odb
@@ -105,7 +109,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition views for the top, one session a corner
+# partition views for the top, one session a corner, each with its corner's
+# derates: aging only in the slow view, so that the fast view is FF fresh
 define abstract_rules
 $(BUILD)/$(1)/abstract.sum: flow/$(1)/abstract.tcl flow/$(1)/setup.tcl $(FLOW_SCRIPTS) $$(call constraints_of,$(1)) \
 		$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb FORCE
@@ -113,7 +118,7 @@ $(BUILD)/$(1)/abstract.sum: flow/$(1)/abstract.tcl flow/$(1)/setup.tcl $(FLOW_SC
 
 $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).latency) &: \
 		$(BUILD)/$(1)/abstract.sum
-	$$(foreach corner,$(VIEW_CORNERS),VIEW_STAGE=$(ABSTRACT_STAGE) VIEW_CORNER=$$(corner) VIEW_WITHOUT_DRIVERS=1 \
+	$$(foreach corner,$(VIEW_CORNERS),VIEW_STAGE=$(ABSTRACT_STAGE) VIEW_CORNER=$$(corner) SIGNOFF_ROLE=$$(corner) VIEW_WITHOUT_DRIVERS=1 \
 		$(PLACE_AND_ROUTE) flow/$(1)/abstract.tcl > $(BUILD)/$(1)/abstract.$$(corner).log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/abstract.$$(corner).log; exit 1; };)
 
