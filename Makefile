@@ -14,18 +14,25 @@ designs:
 	python3 scripts/design_json.py
 	git diff --exit-code designs/
 
-# lock, design rules and testbench on the RTL, each level
-function:
-	for level in $(LEVELS); do \
-		env -u LAYOUT_SCAN_FREE signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
-			--out $(SIGNOFF_OUT)/$$level.function || exit 1; \
-	done
+# lock, design rules, testbench and coverage on the RTL, and the mutation
+# check, each level
+FUNCTION_CHECKS := lock,design,bench,coverage
 
-mutants:
-	for level in $(LEVELS); do \
-		env -u LAYOUT_SCAN_FREE signoff run signoff/$$level.toml --only mutants -j $(SIGNOFF_CORES) \
-			--out $(SIGNOFF_OUT)/$$level.mutants || exit 1; \
-	done
+define function_rules
+.PHONY: function-$(1) mutants-$(1)
+function-$(1):
+	env -u LAYOUT_SCAN_FREE signoff run signoff/$(1).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) \
+		--out $(SIGNOFF_OUT)/$(1).function
+
+mutants-$(1):
+	env -u LAYOUT_SCAN_FREE signoff run signoff/$(1).toml --only mutants -j $(SIGNOFF_CORES) \
+		--out $(SIGNOFF_OUT)/$(1).mutants
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call function_rules,$(level))))
+
+function: $(foreach level,$(LEVELS),function-$(level))
+mutants: $(foreach level,$(LEVELS),mutants-$(level))
 
 # the flow at full size through detailed routing, ECO and GDS at both levels
 layout: gds-bwm_quadrant abstract-bwm_quadrant gds-levin_bwm
@@ -129,13 +136,62 @@ $(foreach level,$(LEVELS),$(eval $(call clock_report_rules,$(level))))
 
 clock-reports: $(foreach level,$(LEVELS),clock-report-$(level))
 
-ci: designs function four-state mutants layout early checks equivalence routed scan-shift flat-timing \
-	clock-reports ir-top
+# Two lanes side by side: the checks on the sources, whose mutation check of
+# the top takes longest, and the flow with the checks on its results.  Each
+# lane runs its targets one at a time with pinned thread counts, so that
+# together they fit the machine's 15 cores.
+CI_SOURCES := designs function four-state mutants
+CI_LAYOUT := layout early checks equivalence routed scan-shift flat-timing clock-reports ir-top
+SOURCE_CORES ?= 4
 
-signoff:
-	for level in $(LEVELS); do \
-		env -u LAYOUT_SCAN_FREE signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || exit 1; \
+.PHONY: ci-sources ci-layout
+ci-sources:
+	for target in $(CI_SOURCES); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory SIGNOFF_CORES=$(SOURCE_CORES) $$target || exit 1; \
+		echo "ci: $$target took $$(( $$(date +%s) - start )) s"; \
 	done
+
+ci-layout:
+	for target in $(CI_LAYOUT); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$target || exit 1; \
+		echo "ci: $$target took $$(( $$(date +%s) - start )) s"; \
+	done
+
+ci:
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory ci-sources > $(BUILD)/ci-sources.log 2>&1 & sources=$$!; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-layout; status=$$?; \
+	echo "ci-layout ended after $$(( $$(date +%s) - start )) s with status $$status"; \
+	wait $$sources; sources_status=$$?; \
+	cat $(BUILD)/ci-sources.log; \
+	echo "ci-sources ended after $$(( $$(date +%s) - start )) s with status $$sources_status"; \
+	[ $$status -eq 0 ] && [ $$sources_status -eq 0 ]
+
+# The whole sign-off: every level rebuilt to GDS, the sign-off command's
+# whole run of the partition, beside it the project's own checks of what
+# the command does not measure, and then the top's whole run, whose levels
+# check reads the partition's.  Only one make runs at a time, because the
+# stages' sum files are rewritten by each.  SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := four-state checks scan-shift flat-timing clock-reports ir-top
+signoff_level = env -u LAYOUT_SCAN_FREE signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	> $(BUILD)/signoff-$(1).log 2>&1
+
+signoff: layout
+	start=$$(date +%s); status=0; \
+	$(call signoff_level,bwm_quadrant) & partition=$$!; \
+	$(MAKE) --no-print-directory THREADS=4 $(OWN_CHECKS) > $(BUILD)/own-checks.log 2>&1; own=$$?; \
+	wait $$partition; partition_status=$$?; \
+	tail -40 $(BUILD)/signoff-bwm_quadrant.log; \
+	$(call signoff_level,levin_bwm); top_status=$$?; \
+	tail -60 $(BUILD)/signoff-levin_bwm.log; \
+	cat $(BUILD)/own-checks.log; \
+	echo "signoff: partition $$partition_status, own checks $$own, top $$top_status, $$(( $$(date +%s) - start )) s"; \
+	[ $$partition_status -eq 0 ] && [ $$own -eq 0 ] && [ $$top_status -eq 0 ]
 
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
