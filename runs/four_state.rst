@@ -179,6 +179,43 @@ stands in for the running clock of unknown phase. ``axi_aresetn`` is
 therefore released only after 16 known edges (cycle 69), later than the
 core reset.
 
+Why the first reset cannot set the phase
+----------------------------------------
+
+A clear at the start of the first core reset that is itself known was
+looked for, as the fix of the miss, and none exists while the divider keeps
+running. In the run ``rst_n`` is held at 0 from time 0 to the release, so
+every input but ``clk`` is constant, and the state after each ``clk`` edge
+is a function of the state before it. Every register starts unknown. The
+four-state values of gates and registers are monotonic: an input that goes
+from X to a known value can only take an output from X to a known value,
+never from 0 to 1 or back. The state after the first edge is therefore at
+least as well known as the one before, and by induction the same holds
+after every edge. A register that has become known keeps its value until
+the release.
+
+A clear that is 1 for a few cycles and 0 afterwards, and a divider that
+toggles in a known phase, both need a register that changes between known
+values, which this cannot give. Any clear that is known before the release
+keeps the divider at 0 for the rest of the reset, which stops ``axi_aclk``
+at power-up, the fault that the design review's R6 removed. Resynchronizing
+the reset with asynchronous assertion does not help, because ``rst_n`` is
+constant from time 0 and gives no edge. A Verilog ``if`` that takes its
+``else`` arm on X would give a known value here, but only in the RTL run:
+the netlist and the silicon would still start in either phase.
+
+The earliest known value therefore follows the first input change, the
+rise of ``rst_n`` sampled at edge 33. The first synchronizer stage that
+may be used (``stage[1]``) is known from edge 34. A clear from it sets
+``axi_enable`` at edge 35, and the clock gate's latch passes it in the low
+phase of cycle 35, so ``axi_aclk`` would be known from cycle 36 instead of
+37. It stays unknown in the high phase of cycles 33 to 35 whatever the
+clear, so the run as written cannot pass with a divider that runs through
+the first reset. The RTL was left as it is, since one cycle less does not
+change the verdict, and the row stays in ``signoff/pending`` with this
+reason. What the run shows is the expected behaviour of a clock of unknown
+phase that runs through the first reset. It is not counted as a pass.
+
 Bad input
 ---------
 
