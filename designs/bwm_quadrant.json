@@ -76,7 +76,6 @@
       "+test=workload",
       "+test=bypass",
       "+test=epoch",
-      "+test=age",
       "+test=config",
       "+test=parity",
       "+test=reset_core",

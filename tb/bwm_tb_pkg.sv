@@ -693,35 +693,33 @@ package bwm_tb_pkg;
     // rate 1 and a stamp just ahead of the time of its check, so a
     // descriptor there is admitted only with an elapsed time of 65,535. A
     // second descriptor 128 cycles later is rejected unless the flags failed
-    // to clear. Each software write costs about 42 cycles, so the writes run
-    // up to the third boundary and every final check comes after the fifth,
-    // four or three boundaries later. Pairs written before the first
-    // boundary, and in the next half epoch, are checked first before the
-    // following boundary but one, which is rejected unless the flags reached
-    // 3 too early, and that descriptor writes the stamp again. Their final
-    // check toward a port at live count 1 then has a refill of about 49,600
-    // or 33,200 quarter bytes without the flags and 65,535 with them, so it
-    // takes a length of 16,383 or 10,000 bytes and a cap of 4,096.
+    // to clear. Each software write costs about 44 cycles, so the writes run
+    // through nine epochs and every final check comes after the eleventh
+    // boundary. Most pairs are checked first two boundaries after their
+    // write, or one, so that the boundaries left before the final check are
+    // 3 or more and not 3 mod 4, which would hide flags that wrap instead of
+    // holding at 3. That descriptor is rejected unless the flags reached 3
+    // too early, and it writes the stamp again. The final check toward a port
+    // at live count 1 then has a refill of (final time - first check) mod
+    // 65,536 quarter bytes without the flags and 65,535 with them, and asks
+    // for a length between the two, at a cap of 4,096. Pairs of the last two
+    // epochs have no first check.
+    localparam int EPOCH_CYCLES = 16384;
+    localparam int AGE_EPOCHS = 9;
     localparam int AGE_CAP = 100;
     localparam int AGE_LENGTH = 400;
-    localparam int AGE_TWO = 32768 + 300;
-    localparam int AGE_EARLY = 32768 - 120;
-    localparam int AGE_LATE = 49152 - 120;
-    localparam int AGE_FINAL = 81920 + 300;
+    localparam int AGE_TWO = 2 * EPOCH_CYCLES + 300;
+    localparam int AGE_FINAL = (AGE_EPOCHS + 2) * EPOCH_CYCLES + 300;
     localparam int AGE_EARLY_CAP = 4096;
     localparam int AGE_SECOND = 128;
+    localparam int AGE_MARGIN = 600;
 
     bit age_used[N][FLOWS];
-    int age_count[N][6];
+    int age_count[N][16];
     int age_pairs;
-
-    // the age run writes every pair in the quadrant two away from the one
-    // that the epoch run takes, and has no other cases
-    int age_offset = 0;
 
     function bit age_busy(int lane, int flow);
       if (age_used[lane][flow]) return 1;
-      if (test == "age") return 0;
       if (flow == 1) return 1;
       if (flow >= 20 && flow <= 23 && lane >= 6) return 1;
       if (flow <= 3 && lane >= 4 && lane < 8) return 1;
@@ -741,10 +739,11 @@ package bwm_tb_pkg;
       age_used[lane][flow] = 1;
       wr(REG_QACC_ADDR, qacc_address(lane, 0, flow, 0));
       qacc_command(1, r);
-      port = 32 + (8 * (lane % LANES) + age_count[lane][5]) % 32;
-      if (first_check > 0) script_at(lane, base_edge + first_check + age_count[lane][first_check / 16384]++, flow, port, AGE_LENGTH);
+      port = 32 + (8 * (lane % LANES) + age_count[lane][15]) % 32;
+      if (first_check > 0)
+        script_at(lane, base_edge + first_check + age_count[lane][first_check / EPOCH_CYCLES]++, flow, port, AGE_LENGTH);
       if (final_length > 0) begin
-        at = base_edge + AGE_FINAL + age_count[lane][5]++;
+        at = base_edge + AGE_FINAL + age_count[lane][15]++;
         script_at(lane, at, flow, port, final_length);
         script_at(lane, at + AGE_SECOND, flow, port, final_length);
       end
@@ -763,25 +762,40 @@ package bwm_tb_pkg;
       end
     endtask
 
-    // lane position i = (f + turn) mod 4, in the first quadrant whose lane
-    // has the flow free
-    task age_bulk(longint base_edge, int first_check, longint stop_time, inout int turn, inout int flow);
-      if (first_check > 0) bucket_data(0, AGE_EARLY_CAP, 1, first_check & 'hffff);
-      else bucket_data(0, AGE_CAP, 1, AGE_FINAL & 'hffff);
-      while (turn < 4 && vif.cycle < base_edge + stop_time) begin
-        int i;
-        i = (flow + turn) % LANES;
-        for (int k = 0; k < QUADRANTS; k++) begin
-          int l;
-          l = LANES * ((flow / LANES + k + age_offset) % QUADRANTS) + i;
-          if (age_busy(l, flow)) continue;
-          case (first_check)
-            AGE_EARLY: age_write(base_edge, l, flow, first_check, 16383);
-            AGE_LATE: age_write(base_edge, l, flow, first_check, 10000);
-            default: age_write(base_edge, l, flow, 0, AGE_LENGTH);
-          endcase
-          break;
+    // Writes of one epoch, in turns over the flows. The first eight turns
+    // take every lane position of quadrant f / 4 and then of f / 4 + 2
+    // (mod 4), the last eight take quadrants f / 4 + 1 and f / 4 + 3 in
+    // alternation, one lane position at a time.
+    task age_bulk(longint base_edge, int epoch, inout int turn, inout int flow);
+      int first_check;
+      int final_length;
+      first_check = 0;
+      for (int seen = 2; seen >= 1 && first_check == 0; seen--) begin
+        int later;
+        later = AGE_EPOCHS + 2 - (epoch + seen);
+        if (later >= 3 && later % 4 != 3) first_check = (epoch + seen + 1) * EPOCH_CYCLES - 120;
+      end
+      if (first_check > 0) begin
+        final_length = ((AGE_FINAL - first_check) % 65536 + AGE_MARGIN) / 4 + 1;
+        if (final_length > 16383) fail($sformatf("age check of epoch %0d has no length between its refills", epoch));
+        bucket_data(0, AGE_EARLY_CAP, 1, first_check & 'hffff);
+      end else begin
+        final_length = AGE_LENGTH;
+        bucket_data(0, AGE_CAP, 1, AGE_FINAL & 'hffff);
+      end
+      while (turn < LANES * QUADRANTS && vif.cycle < base_edge + (epoch + 1) * EPOCH_CYCLES - 100) begin
+        int l;
+        int quadrant;
+        int position;
+        if (turn < 2 * LANES) begin
+          quadrant = 2 * (turn / LANES);
+          position = turn % LANES;
+        end else begin
+          quadrant = 1 + 2 * (turn % 2);
+          position = (turn - 2 * LANES) / 2;
         end
+        l = LANES * ((flow / LANES + quadrant) % QUADRANTS) + (flow + position) % LANES;
+        if (!age_busy(l, flow)) age_write(base_edge, l, flow, first_check, final_length);
         if (++flow == FLOWS) begin
           flow = 0;
           turn++;
@@ -864,16 +878,14 @@ package bwm_tb_pkg;
       script_at(0, base_edge + 49300, 101, 1, 16383);
       script_at(2, base_edge + 49300, 105, 2, 16383);
 
-      // age flags: writes up to the third boundary
+      // age flags: writes through eight epochs
       age_pairs = 0;
       foreach (age_count[l, c]) age_count[l][c] = 0;
       age_lanes(base_edge);
       turn = 0;
       flow = 0;
-      age_bulk(base_edge, AGE_EARLY, 16384 - 100, turn, flow);
-      age_bulk(base_edge, AGE_LATE, 24576 - 100, turn, flow);
-      age_bulk(base_edge, 0, 49152 - 100, turn, flow);
-      if (vif.cycle >= base_edge + 49152) fail("age writes ran past the third boundary");
+      for (int epoch = 0; epoch < AGE_EPOCHS; epoch++) age_bulk(base_edge, epoch, turn, flow);
+      if (vif.cycle >= base_edge + AGE_EPOCHS * EPOCH_CYCLES) fail("age writes ran past their last epoch");
       $display("age flags: %0d pairs of lane and flow written by time %0d", age_pairs, vif.cycle - base_edge);
 
       refill_body(6);
@@ -959,30 +971,6 @@ package bwm_tb_pkg;
       wait_cycles(1500);
       qacc_read(8, 2, 10, data);
       if (data[26:0] !== 27'h3ffffff) fail($sformatf("throttle counter %h did not saturate at its ceiling", data[26:0]));
-    endtask
-
-    task test_age();
-      longint base_edge;
-      int turn;
-      int flow;
-      wr(REG_TICK_DIV, 1);
-      core_reset(32);
-      wait_ready();
-      wait_core_ok();
-      set_capv(0, '1);
-      wr(REG_GROUP_RATE + 0, 65535);
-      wr(REG_COMMAND, 1);
-      settle();
-      base_edge = model.k0;
-      age_pairs = 0;
-      foreach (age_count[l, c]) age_count[l][c] = 0;
-      age_offset = 2;
-      turn = 0;
-      flow = 0;
-      age_bulk(base_edge, 0, 49152 - 100, turn, flow);
-      $display("age flags: %0d pairs of lane and flow written by time %0d", age_pairs, vif.cycle - base_edge);
-      while (vif.cycle < base_edge + AGE_FINAL + 400) wait_cycles(1000);
-      drain();
     endtask
 
     task test_throttle();
@@ -1651,7 +1639,6 @@ package bwm_tb_pkg;
         "epoch": test_epoch();
         "throttle": test_throttle();
         "sublink": test_sublink();
-        "age": test_age();
         "config": test_config();
         "parity": test_parity();
         "reset_core": test_reset_core();

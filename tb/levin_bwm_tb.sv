@@ -337,7 +337,7 @@ module levin_bwm_tb;
 
     case (bench.test)
       "workload": limit = 60000;
-      "epoch", "age": limit = 95000;
+      "epoch": limit = 200000;
       default: limit = 40000;
     endcase
 
