@@ -660,6 +660,13 @@ package bwm_tb_pkg;
       flow_rate = '{1, 1, 3, 5};
       for (int i = 0; i < 4; i++) bucket_fill({N{1'b1}} << first_lane, 20 + i, 0, 16383, flow_rate[i]);
 
+      // Each write must clear age flags left from the boundaries since the
+      // reset, so a descriptor of the maximum length right after it is
+      // rejected unless the refill counts 65,535 ticks.
+      start = vif.cycle + 4;
+      for (int l = first_lane; l < N; l++)
+        for (int i = 0; i < 4; i++) script_at(l, start + i, 20 + i, flow_port[i], 16383);
+
       // about one descriptor a tick on every lane
       gap = model.tick_div * 5 / 2 + 1;
       start = vif.cycle + 10;
