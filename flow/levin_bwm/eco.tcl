@@ -17,7 +17,11 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -hold -setup_margin 15 -hold_margin 5
+# The router's extraction gives vias no resistance and reads routed setup
+# about 11 ps better than sign-off's on the worst path (+15.2 against
+# +4.3 ps on the recompute engine's accumulator), so setup is repaired to
+# 25 ps to keep about 10 ps at sign-off.
+repair_timing -setup -hold -setup_margin 25 -hold_margin 5
 # Timing repair resizes and moves cells after the limits were met, so the
 # limits are repaired again, with the margin that the new wires take.
 unset_case_analysis [get_ports scan_mode]
