@@ -292,6 +292,36 @@ written by ``make picture-LEVEL`` from the placed layouts of run P2.
      -
      -
      -
+   * - R8a (167b039)
+     - top
+     - detailed route and ECO, partition views by corner
+     - +15.2
+     - 0
+     - +10.9
+     -
+     - 0
+     - 168,219 instances with fill
+     -
+   * - R8b (2d0241d)
+     - top
+     - detailed route and ECO, setup repaired to 25 ps
+     - +18.9
+     - 0
+     - +10.9
+     - 31 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 168,217 instances with fill
+     -
+   * - R8b
+     - both, flat
+     - flat timing on extracted wires
+     - +4.2
+     - 0
+     - +9.7
+     -
+     -
+     -
+     -
 
 Synthesis slack (S1) is by ideal clocks and fan-out wires before any
 repair. The placed instance counts include taps, scan flops, repair buffers
@@ -309,6 +339,7 @@ Records
    third_route
    fourth_route
    fifth_route
+   sixth_route
    ir_drop
    mutants
    flat_timing
