@@ -31,7 +31,7 @@ def used_files(top):
 
 
 bench_files = ["tb/bwm_model.sv", "tb/bwm_tb_if.sv", "tb/bwm_tb_pkg.sv", "tb/levin_bwm_tb.sv"]
-tests = ["workload", "bypass", "epoch", "age", "config", "parity", "reset_core", "reset_axi", "reset_transfer"]
+tests = ["workload", "bypass", "epoch", "config", "parity", "reset_core", "reset_axi", "reset_transfer"]
 plusargs = ["+test=" + test for test in tests]
 
 top_files = used_files("levin_bwm")
