@@ -49,6 +49,26 @@ testbench changes.
      - 27 of 30
      - 14 of 20
      - 2,432 s
+   * - partition
+     - d9d46c6, again
+     - 27 of 30
+     - 17 of 20
+     - 690 s
+   * - top
+     - d9d46c6, again
+     - 27 of 30
+     - 14 of 20
+     - 941 s
+   * - partition
+     - 91dff7c
+     - 27 of 30
+     - 17 of 20
+     - 711 s
+   * - top
+     - 91dff7c
+     - 28 of 30
+     - 20 of 20
+     - 1,885 s, beside other jobs
 
 Most survivors changed the age flags of one flow in one lane, or one
 throttle port, while the runs reached a few flows and ports only. The epoch
@@ -87,6 +107,72 @@ expires at the deadline of the change that replaces it (67af608). All runs
 passed unchanged with the exact windows, and the survivors in port 9's flag,
 port 23's rate enable and port 11's rate select failed at once.
 
+Age flags of every quadrant
+---------------------------
+
+The runs at d9d46c6 were repeated from 6c6242f, with the testbench
+unchanged, and gave the same survivors. Seven of the top's changed the age
+flags of one triple of quadrant, lane position and flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Quadrant, lane position, flow
+   * - 10
+     - the increment adds 0, so the flags never count
+     - 1, 0, 24
+   * - 91
+     - the flags count on past 3 and wrap to 0
+     - 0, 0, 199
+   * - 93
+     - the flags are loaded in every cycle except those that write the flow
+     - 1, 0, 24
+   * - 94
+     - the flags count in every cycle (the list of d9d46c6 took it for a
+       reset value)
+     - 0, 1, 85
+   * - 96
+     - no write clears the flags
+     - 1, 3, 22
+   * - 100
+     - the flags never count
+     - 3, 1, 59
+   * - 106
+     - the flags are cleared in cycles that commit nothing while the last
+       stage holds the flow, and not by the flow's writes
+     - 0, 0, 148
+
+The epoch and age runs wrote each pair of lane position and flow in quadrant
+f/4 (or the next with the flow free) and in quadrant f/4 + 2 only, and flow
+22 of lane 7 belongs to the refill case. A software write costs about 44
+cycles, so a full cover needs about 172,000 cycles of writes, and each run
+also waited two epochs after its last write for the final checks. The age
+run was merged into the epoch run, which now writes through nine epochs and
+checks after the eleventh boundary, in 182,381 cycles against 168,599 for
+the two runs before. It writes 3,279 of the 4,096 triples (2,055 before),
+every pair in quadrants f/4 and f/4 + 2 first and then the other two in
+alternation (4e471e2).
+
+A final check that follows exactly 3 boundaries cannot tell flags that hold
+at 3 from flags that wrap, which is why mutant 91 would have passed even once
+written. The first check of a triple now comes one or two boundaries after
+its write, so that 4 to 9 boundaries and never 3 mod 4 lie before its final
+check, except for the writes of the last epoch. Mutant 96 sits in a triple
+that the refill case uses and the age checks must skip, so the refill case
+now sends each of its flows a descriptor of 16,383 bytes right after the
+software write, which is rejected unless the write left the flags of the
+boundaries since the reset (91dff7c).
+
+Each level's mutated netlist from the check was built with the new
+testbench and the epoch run repeated for the mutants concerned. The top's
+10, 91, 93, 96, 100 and 106 failed it, as did the top's 98, 102, 103 and
+109, which only the age run had caught, and the top's 2 and 104 and the
+partition's 0, 1, 5, 8, 26, 27, 29, 90, 96, 98, 99, 102, 106, 109 and 110,
+which the epoch run had caught. The whole check at 91dff7c then gave the
+figures in the table above, with the top's 94 caught as well.
+
 Tests added
 -----------
 
@@ -116,13 +202,32 @@ Tests added
      - Every weight bit at live count 3 read back from a lane table, every
        ``PORT_WEIGHT`` read back
      - top 1 and 2 (already caught by the exact model at bc92337)
+   * - epoch
+     - Age flags of 3,279 triples of quadrant, lane position and flow
+       written through nine epochs, first checks one or two boundaries after
+       the write, final checks after the eleventh boundary
+     - top 10, 91, 93, 94, 100, 106 (and 98, 102, 103, 109 of the age run)
+   * - epoch
+     - A descriptor of 16,383 bytes to each refill flow right after its
+       software write
+     - top 96
 
-The epoch run grew from 67,635 to about 85,300 cycles and the age run takes
-about 83,300, because every final check must follow the third boundary after
-the last write. The nine runs take about 38 s together, against about 24 s before.
+The epoch run grew from 67,635 to about 85,300 cycles and the age run took
+about 83,300, because every final check had to follow the third boundary
+after the last write. With the age run merged, the epoch run takes 182,381
+cycles. The eight runs take 28.1 s together in the top's testbench check on a
+lightly loaded machine (30.5 s for the nine runs of d9d46c6 there), and
+37.4 s at the top and 32.1 s at the partition beside other jobs. Built from
+the check's mutated netlist, the top's epoch run takes 43 to 48 s of CPU,
+against the check's limit of 66 s a run.
 
-Left
-----
+Survivors
+---------
+
+Every survivor of the runs at 91dff7c is either proved equivalent at the
+ports below, for every input sequence that the Interface allows, or left
+open where the Interface allows both outcomes. No test can catch the open
+ones.
 
 .. list-table::
    :header-rows: 1
@@ -130,53 +235,106 @@ Left
    * - Level
      - Mutant
      - Change
-     - Reason
-   * - both
-     - partition 3
-     - the time base reloads the tick divider in every cycle, not only in
+     - Status
+   * - partition
+     - 3
+     - the time base loads the tick divider in every cycle, not only in
        reset
-     - The top holds ``bc_tick_div`` from the end of the core reset, so the
-       value never changes while the quadrant runs. Not visible at the ports.
+     - equivalent
    * - partition
      - 16
      - lane table write clock of lane position 2 inverted
-     - The write lands half a cycle early. That differs only for a read of
-       the same entry in that cycle, which the Interface leaves open
-       (``BROADCAST_TO_USE``).
+     - open, the first descriptor to see a broadcast entry is not specified
    * - partition
-     - 17, 94, 100
-     - the reset of one flow's age flags goes to another flow or is lost
-     - A flow shows its flags only after a software write has given it a cap
-       and rate, and that write clears them. Not visible at the ports.
+     - 17
+     - the reset of the age flags of flow 215 in lane position 0 goes to flow
+       223
+     - equivalent
+   * - partition
+     - 94, 100
+     - the age flags of flow 57 in lane position 1, or of flow 75 in lane
+       position 0, lose their reset
+     - equivalent
    * - partition
      - 95
-     - the epoch pulse may be raised while the quadrant is in reset
-     - The age flags are held in reset in the cycle that would take it, so
-       nothing changes. Equivalent, but the proof did not finish.
+     - the epoch pulse can rise in the cycle in which the reset arrives
+     - equivalent
    * - top
      - 6
      - the idle code word of the capacity vector and group rate checks
        inverted
-     - Both code words are good, and the Interface does not say which one
-       ``err_rail`` shows.
-   * - top
-     - 10, 91, 93, 96, 100, 106
-     - age flags of one flow in a pair of quadrant, lane and flow that
-       neither the epoch run nor the age run writes
-     - Each software write costs about 42 cycles, so a run of about 83,000
-       cycles reaches one quadrant of each pair. Flow 22 of lane 7 is also
-       used by the refill case.
-   * - top
-     - 94
-     - the value that the reset loads into one flow's age flags
-     - As for the partition's 17, 94 and 100.
+     - open, which code word ``err_rail`` shows is not specified
    * - top
      - 19
      - test enable of an accumulator clock gate stuck at 0
-     - It shows only in scan mode, which is held off. The run at bc92337 set
-       it aside by rule; at d9d46c6 that analysis did not finish.
+     - equivalent in functional use
 
-Both levels now meet the bars at d9d46c6, the top's control figure exactly
-(14 of 20). The survivors were not proved or disproved equivalent: at the
-top the proof and the analysis of unused differences were ended by the
-system (exit -9), which also left mutant 19 as a survivor.
+Tick divider (partition 3)
+   The Interface (Time) takes ``TICK_DIV`` when the core leaves reset and
+   holds it until the next core reset, and the partition's ``bc_tick_div`` is
+   static, taken when the partition leaves reset (Partition ports). The time
+   base loads its divider at every edge at which its registered reset is low,
+   the last time at the first edge at which the partition's ``rst_n`` is
+   sampled high. The mutant loads at every edge. As ``bc_tick_div`` holds the
+   same value from that edge to the next reset, both load the same value. At
+   the top the register behind ``bc_tick_div`` is loaded only during the core
+   reset and passes the same two broadcast stages as the partition's
+   ``rst_n``, so this holds whatever software writes to ``TICK_DIV``.
+
+Age flags at reset (partition 17, 94, 100)
+   The flags act only through step 1 of the Bucket entry rules, as an
+   elapsed time of 65,535. After every core reset every bucket entry is zero
+   with good parity (Clocks and resets), so cap and rate are 0, the refill is
+   0 whatever the elapsed time (step 2) and the level is 0 (step 3). No
+   descriptor changes cap or rate (step 5), a bad parity bit comes only from
+   a software write with a flip mask (Software access, ``QACC_ADDR``), a
+   broadcast word that fails its check has no effect (Errors), and a software
+   read returns the stored word. So the flags of a flow can change an output
+   only after a software write has given it a nonzero cap and rate, and that
+   write loads the flags, in a branch that these mutants leave as it is. The
+   flags of a flow whose reset is lost or moved to another flow are therefore
+   never seen before a write has loaded them.
+
+Epoch pulse at reset (partition 95)
+   With ``running_next`` stuck at 1 the epoch register can rise at the one
+   edge at which the partition's ``rst_n`` is first sampled low, if the time
+   then stands at the last tick of an epoch; in reset and at the release the
+   time is 0 and the pulse cannot rise. At the next edge the lanes' registered
+   reset is already low, so the age flags take their reset and not the pulse.
+   The lanes' epoch stages carry the pulse for five more cycles, and they only
+   mark the age flags of a write that commits. A core reset lasts at least 32
+   cycles (Clocks and resets), and the partition then initializes for 134
+   before it accepts anything, so nothing commits while the pulse is there,
+   and no output changes.
+
+Clock gate test enable (top 19)
+   The pin is driven by ``scan_en``, which is 0 in functional use (Scan), so
+   the stuck value is the value that the pin has. The check sets such a
+   mutant aside once its analysis of clock gate test pins finishes, which the
+   system ended (exit -9) in the runs at d9d46c6 and 91dff7c.
+
+Lane table write clock (partition 16)
+   Inverted, the write clock of lane position 2's lane table lands each
+   broadcast write at the falling edge before the rising edge that would
+   write it, so a read of that entry at that rising edge returns the new
+   entry, not the old. The first descriptor to see a broadcast entry is "not
+   specified beyond ``BROADCAST_TO_USE``" (Lane table, Accesses that meet on
+   one resource), and the earlier edge lies inside that window. The outputs
+   differ, but only in a way that the Interface allows, so the mutant stays
+   listed.
+
+Idle code word (top 6)
+   Inverted, the phase register gives the idle pair of the shadow, active and
+   group rate checks the other code word. A failing check still gives a
+   non-code pair, which the two-rail tree passes on whatever its other
+   inputs, so only the code word of a good ``err_rail`` changes, and the
+   Interface (Errors) does not say which of 01 and 10 is shown. The mutant
+   stays listed.
+
+Both levels meet the bars at 91dff7c. The partition's figures are those of
+d9d46c6, since its survivors are the equivalent and open ones above, and the
+top's rose from 27 of 30 and 14 of 20 to 28 of 30 and 20 of 20. At the top
+the check's search for differences that no output uses was again ended by
+the system (exit -9) while its equivalence proof ran beside it, each near
+23 GB on a 47 GB machine, so mutant 19 was not set aside. No survivor was
+proved equivalent by the check itself at either level.
