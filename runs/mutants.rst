@@ -217,9 +217,10 @@ about 83,300, because every final check had to follow the third boundary
 after the last write. With the age run merged, the epoch run takes 182,381
 cycles. The eight runs take 28.1 s together in the top's testbench check on a
 lightly loaded machine (30.5 s for the nine runs of d9d46c6 there), and
-37.4 s at the top and 32.1 s at the partition beside other jobs. Built from
-the check's mutated netlist, the top's epoch run takes 43 to 48 s of CPU,
-against the check's limit of 66 s a run.
+37.4 s at the top and 32.1 s at the partition beside other jobs. On the
+check's mutated netlist of the top the epoch run takes 43 to 48 s of CPU,
+and the check, which sets each run's limit from its time without a mutant,
+allowed it 225 s.
 
 Survivors
 ---------
