@@ -136,12 +136,14 @@ $(foreach level,$(LEVELS),$(eval $(call clock_report_rules,$(level))))
 
 clock-reports: $(foreach level,$(LEVELS),clock-report-$(level))
 
-# Two lanes side by side: the checks on the sources, whose mutation check of
-# the top takes longest, and the flow with the checks on its results.  Each
-# lane runs its targets one at a time with pinned thread counts, so that
-# together they fit the machine's 15 cores.
-CI_SOURCES := designs function four-state mutants
-CI_LAYOUT := layout early checks equivalence routed scan-shift flat-timing clock-reports ir-top
+# Two lanes side by side: the checks on the sources with the top's mutation
+# check, the longest target, and the flow with the checks on its results,
+# followed by the partition's mutation check.  Each lane runs its targets
+# one at a time with pinned thread counts, so that together they fit the
+# machine's 15 cores.
+CI_SOURCES := designs function four-state mutants-levin_bwm
+CI_LAYOUT := layout early checks equivalence routed scan-shift flat-timing clock-reports ir-top \
+	mutants-bwm_quadrant
 SOURCE_CORES ?= 4
 
 .PHONY: ci-sources ci-layout
