@@ -15,7 +15,12 @@ The block is not signed off. The partition's whole sign-off run at 81775ed
 ends SIGNOFF PASS, and the top's on R7 at b71c372 ends SIGNOFF OPEN with
 one open item, the IR drop figure of the sign-off command. The four-state
 reset run of the top misses on ``axi_aclk``. Both items are described under
-`Open items`_.
+`Open items`_. The figures below are those of R7 unless marked. The latest
+layout, R8b at 2d0241d, changes only the partition's timing views and the
+top's ECO (record "Sixth route"). On R8b the sign-off command's slack and
+electrical checks pass, at +14.3 ps of setup and +10.7 ps of hold at the
+top, and so do the project's layout, flat timing, clock, IR and scan shift
+checks. No whole sign-off run and no hand-off of R8b is recorded yet.
 
 Floorplan
 ---------
@@ -203,6 +208,14 @@ its verdict 8 cycles later (partition's sign-off testbench on R4).
      - R7, b71c372
      - +10.4 ps
      - +9.9 ps
+   * - sign-off ``slack``, top
+     - R8b, 2d0241d
+     - +14.3 ps
+     - +10.7 ps
+   * - timing report of the hand-off, ``axi_aclk`` path group at SS aged
+     - R7, e6130cc
+     - +159.4 ps
+     - +108.7 ps
    * - sign-off ``slack``, partition
      - R4 layout, 81775ed
      - +11.7 ps
@@ -338,9 +351,9 @@ Hand-off views
 
 ``make handoff`` writes the views of each level to ``build/handoff/LEVEL/``
 and lists every file in ``build/handoff/manifest.tsv`` with its size, its
-SHA-256 and a note. The partition hands off the LEF and the slow, typical
-and fast timing views with which the top was built and signed off, and
-adds views at SS fresh and FF fresh.
+SHA-256 and a note. The table gives the top's views. The partition hands
+off the LEF and the slow, typical and fast timing views with which the top
+was built and signed off, and adds views at SS fresh and FF fresh.
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +385,10 @@ adds views at SS fresh and FF fresh.
 
 The SRAMs have no layout in the kit and are empty cells in the GDS. Timing
 that rests on the SRAM views is an estimate, since those views are typical
-only. The hand-off of the R7 layouts and its timing at each mode and
-corner are recorded in the run record "Hand-off and timing reports".
+only. The hand-off of the R7 layouts (48 files, made at d87028f) and its
+timing at each mode and corner are recorded in the run record "Hand-off
+and timing reports". Every level, mode and corner meets setup and hold
+there, and the hand-off's clock reports repeat the figures of R7.
 
 Verification
 ------------
@@ -390,6 +405,12 @@ Verification
    * - whole sign-off, top
      - R7, b71c372
      - SIGNOFF OPEN, 28 passed, ``ir`` open
+   * - sign-off slack and electrical checks, top
+     - R8b, 2d0241d
+     - pass
+   * - timing reports of the hand-off, each level, mode and corner
+     - R7, e6130cc
+     - setup and hold met
    * - flat timing, func and shift, SS aged and FF
      - R7
      - passes (table under `Port budgets`_)
@@ -432,7 +453,8 @@ These were not run:
 * scan capture and test patterns;
 * four-state runs of the netlists, and reset runs with longer resets, a
   second core reset or ``axi_aresetn`` released first;
-* ``make handoff``.
+* the hand-off's Liberty models against flat timing, its LEF abstract
+  against the layout, and its GDS by DRC or LVS.
 
 Open items
 ----------
@@ -441,14 +463,16 @@ These stand in ``signoff/pending``.
 
 ``axi_aclk`` after power-up
    From an unknown start ``axi_aclk`` stays unknown for 4 ``clk`` cycles
-   after ``rst_n`` is first released. The divider's clear at the start of a
-   core reset compares the synchronized reset with its value a cycle
-   before, which is unknown at power-up, so only the clear at the release
-   gives a known phase. In silicon the divider runs in an unknown phase
-   during the first reset and the AXI domain is still cleared. A chip
-   simulation cannot clock its AXI side from ``axi_aclk`` until 4 ``clk``
-   cycles after the first core release, and cannot time an AXI reset
-   against it before then (run record "Four-state reset run").
+   after ``rst_n`` is first released. While ``rst_n`` is held constant
+   during the first reset, every register of a four-state run can only go
+   from unknown to known, so no clear can give a divider that keeps
+   running a known phase before the release. A clear that is known during
+   the first reset would stop ``axi_aclk`` at power-up, the fault of design
+   review item R6. In silicon the divider runs in an unknown phase during
+   the first reset and the AXI domain is still cleared. A chip simulation
+   cannot clock its AXI side from ``axi_aclk`` until 4 ``clk`` cycles after
+   the first core release, and cannot time an AXI reset against it before
+   then (run record "Four-state reset run").
 
 Top IR drop by the sign-off command
    The sign-off command's solver takes each partition's current at the
