@@ -74,8 +74,8 @@ First review
        The four-state reset run at 6390a51 (record "Four-state reset run")
        passes the partition and misses at the top: ``axi_aclk`` is unknown
        for 4 ``clk`` cycles after the first release of ``rst_n``, because
-       the clear at the start of a reset has no effect from an unknown
-       start. This is an open item.
+       with ``rst_n`` constant no clear can give the running divider a
+       known phase before the release. This is an open item.
    * - R7
      - medium
      - Swapping active and shadow at the end of a pass left the shadow with
@@ -172,7 +172,10 @@ Second review
        R7 at b71c372 (record "Sign-off runs", section "Top, R7") passes
        ``slack`` and ``sdc`` with these budgets, worst setup +10.4 ps and
        hold +9.9 ps. Flat timing of both levels on R7 passes in both modes,
-       in func +4.2 ps of setup at SS aged and +9.7 ps of hold at FF.
+       in func +4.2 ps of setup at SS aged and +9.7 ps of hold at FF. The
+       timing report of the R7 hand-off (record "Hand-off and timing
+       reports") reads +159.4 ps of setup and +108.7 ps of hold in the
+       ``axi_aclk`` path group at SS aged.
    * - S5
      - high
      - An asynchronous reset assertion reached registers with synchronous
