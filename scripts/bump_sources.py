@@ -1,17 +1,7 @@
-"""Print the [power] feed points of a bump array on the top's M9 straps.
-
-    python3 scripts/bump_sources.py build/levin_bwm/final.def > points.toml
-
-Bumps of each supply stand on a square grid of PITCH um, on every second
-M9 strap of their net, with the VSS grid offset by half a pitch in both
-directions from the VDD grid.  Each bump is a pad of PAD um that meets the
-strap below it along its length, so it is given as four points spread over
-that length on the strap's centre line.
-"""
-
 import re
 import sys
 
+# bumps of each supply on a square grid, um
 PITCH = 40.0
 PAD = 16.0
 LAYER = "M9"
@@ -34,6 +24,8 @@ def straps(text, net, units):
     return sorted(found)
 
 
+# A pad meets the strap below it along its whole length, so each bump is
+# given as four points spread over that length on the strap's centre line.
 def points(rails, x_offset, y_offset, height):
     result = []
     columns = [rail for rail in rails if rail[0] >= x_offset]
@@ -56,6 +48,7 @@ def main():
         r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
     vdd = straps(text, "VDD", units)
     vss = straps(text, "VSS", units)
+    # The VSS grid is offset from the VDD grid by half a pitch both ways.
     layout = {
         "VDD": points(vdd, vdd[0][0], PITCH / 2, die[3]),
         "VSS": points(vss, vss[0][0] + PITCH / 2, PITCH, die[3]),

@@ -1,8 +1,7 @@
-# usage: tclsh scripts/cell_report.tcl NETLIST KIT_MANIFEST
 lassign $argv netlist manifest
 set kit [file dirname $manifest]
 
-# cell sizes from the kit's LEF copies
+# cell sizes
 set sizes {}
 foreach lef [glob $kit/lef/*.lef] {
     set channel [open $lef]
@@ -19,6 +18,7 @@ foreach lef [glob $kit/lef/*.lef] {
     close $channel
 }
 
+# instances by cell
 set counts {}
 set channel [open $netlist]
 while {[gets $channel line] >= 0} {
@@ -28,6 +28,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# totals by kind
 set cells 0
 set flops 0
 set macros 0

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-# writes designs/NAME.json for both levels from the RTL hierarchy
 import glob
 import json
 import re
 import sys
 
+# modules of the RTL
 rtl_files = sorted(glob.glob("rtl/*.sv"))
 modules = {}
 for path in rtl_files:
@@ -30,10 +30,12 @@ def used_files(top):
     return ["rtl/bwm_pkg.sv"] + files
 
 
+# testbench
 bench_files = ["tb/bwm_model.sv", "tb/bwm_tb_if.sv", "tb/bwm_tb_pkg.sv", "tb/levin_bwm_tb.sv"]
 tests = ["workload", "bypass", "epoch", "config", "parity", "reset_core", "reset_axi", "reset_transfer"]
 plusargs = ["+test=" + test for test in tests]
 
+# levels
 top_files = used_files("levin_bwm")
 quadrant_files = used_files("bwm_quadrant")
 rest = [path for path in top_files if path not in quadrant_files]

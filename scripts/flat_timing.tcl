@@ -1,7 +1,3 @@
-# usage: FLAT_MODE=func|shift SIGNOFF_ROLE=slow|fast [FLAT_INPUTS=build] [FLAT_OUT=build/timing]
-#   [FLAT_EDIT=tests/cases/x.tcl] <router> -exit scripts/flat_timing.tcl
-# FLAT_INPUTS holds LEVEL/eco.v and LEVEL/final.spef of every level.
-
 source scripts/verdict.tcl
 
 if {[catch {
@@ -50,9 +46,9 @@ if {[catch {
     define_corners $role
     read_kit_liberty $kit $role $folder [lsort -unique $all_macros]
 
-    # Partitions are linked as their netlists, so no view of theirs is read.
-    # A partition module that is missing would be linked as an empty box
-    # without a word, which the check below refuses.
+    # link
+    # A missing partition module would be linked as an empty box without a
+    # warning, so every partition instance must be hierarchical.
     foreach netlist $netlists {
         read_verilog $netlist
     }
@@ -72,11 +68,12 @@ if {[catch {
     }
     figure flat_partition_instances_$suffix [expr {[dict size $spefs] - 1}]
 
+    # test case edits
     if {[info exists ::env(FLAT_EDIT)]} {
         source $::env(FLAT_EDIT)
     }
 
-    # parasitics, each partition's file once under each of its instances
+    # parasitics of every instance
     dict for {instance spef} $spefs {
         if {![file exists $spef]} {
             error "missing $spef"
@@ -98,6 +95,7 @@ if {[catch {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
 
+    # report
     file mkdir $out
     set report $out/flat_$suffix.txt
     set channel [open $report w]
@@ -134,10 +132,9 @@ if {[catch {
     close $channel
 
     # unconstrained endpoints
-    # check_setup also lists the first stages of the synchronizers, which
-    # only a set_max_delay bounds, and the forwarded clock port.  Those with
-    # a slack and the source ports of clocks are counted apart, so that only
-    # an endpoint that nothing times fails.
+    # check_setup also lists the synchronizers' first stages, which only
+    # set_max_delay bounds, and the forwarded clock port.  Only an endpoint
+    # that has no slack and is no clock source fails.
     with_output_to_variable text {check_setup -unconstrained_endpoints -verbose}
     set unconstrained {}
     set listing 0

@@ -1,19 +1,3 @@
-"""Stream a routed DEF to GDS and merge the cells' and partitions' layouts.
-
-Run by KLayout:
-
-    klayout -zz -r scripts/gds.py -rd design=NAME -rd def=FINAL.def \
-        -rd lefs="TECH.lef CELLS.lef ..." -rd gds="CELLS.gds ..." \
-        -rd empty="fakeram_.*|fakeregfile_.*" -rd out=FINAL.gds
-
-The layer map and reader settings are the kit's KLayout technology.  Its
-LEF list counts from the DEF's folder, so the LEFs are given here with
-their full paths instead, or the streamed signal vias would be lost with a
-warning only.  Cells named by the pattern 'empty' (the SRAMs, which have
-no layout in the kit) stay as empty cells; any other cell without a layout,
-or a cell that nothing places, ends the run with exit code 1.
-"""
-
 import os
 import re
 import sys
@@ -24,6 +8,7 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 
 def main():
+    # arguments given with -rd
     for name in ("design", "def", "lefs", "gds", "empty", "out"):
         if name not in globals():
             print(f"gds: missing -rd {name}")
@@ -31,6 +16,9 @@ def main():
     technology = pya.Technology()
     technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
     options = technology.load_layout_options
+    # The technology's LEF list counts from the DEF's folder, so the LEFs are
+    # given with full paths.  Otherwise the streamed signal vias are lost with
+    # a warning only.
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
     options.lefdef_config.read_lef_with_def = False
 
@@ -41,7 +29,7 @@ def main():
         print(f"gds: no cell {design} in the DEF")
         return 1
 
-    # The cells from LEF hold only pins; the layouts replace them.
+    # The cells read from LEF hold only pins, so the layouts replace them.
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
@@ -54,6 +42,8 @@ def main():
     result.dbu = layout.dbu
     result.create_cell(design).copy_tree(top)
 
+    # The SRAMs have no layout in the kit and may stay empty (pattern 'empty').
+    # Any other empty cell, or a cell that nothing places, is an error.
     errors = 0
     allowed = re.compile(empty)
     empty_cells = []

@@ -1,38 +1,12 @@
-# Static IR drop of the top at the typical corner, by the place-and-route
-# tool's power grid solver, with the partitions at their own power.
-#
-# usage: IR_NET=VDD|VSS [IR_INPUTS=build] [IR_OUT=build/ir]
-#   [IR_EDIT=tests/cases/x.tcl] <router> -exit scripts/ir_top.tcl
-# IR_INPUTS holds levin_bwm/final.def, levin_bwm/final.spef,
-# bwm_quadrant/bwm_quadrant.lef and bwm_quadrant/bwm_quadrant_typical.lib.
-#
-# It stands in for the sign-off command's ir check at the top, whose solver
-# takes each partition's current at the centre of each of its supply pin
-# shapes (runs/ir_drop.rst).  This solver gives the same drop whether the
-# partition's M6 rails are whole or cut into 5.4 um pieces (the run in
-# runs/ir_drop.rst), so it does not gather a pin's current at one point.
-#
-# Power: the top's own cells from the timer at the typical corner with the
-# activity below; each partition at the figure of its own whole sign-off
-# run (runs/signoff.csv); each SRAM at the specification's estimate.  Feed
-# points: the bump array that scripts/bump_sources.py prints from the
-# final layout, as 1.6 um sources.  Sheet resistances: the platform's
-# per-micron values (setRC.tcl) times each layer's minimum width; M8 and
-# M9, for which the platform gives none, take M7's.  IR_EDIT is sourced
-# just before the solver runs.
-#
-# Prints ir_top_* figures; exit 1 on a drop over the limit, 2 when the
-# check cannot run.
-
 source scripts/verdict.tcl
 
-# the specification's share of the top (Architecture, Layers), percent
+# the top's share of the drop, percent of the supply
 set limit_pct 2.0
 # supply at the typical corner, volts
 set supply 0.7
 # toggle rate of the top's inputs and registers, per clock cycle
 set activity 0.2
-# the specification's SRAM power estimates, watts
+# SRAM power estimates of the requirements, watts
 set sram_watts {fakeram_256x128 2.5e-3 fakeram_256x64 1.5e-3}
 
 if {[catch {
@@ -62,7 +36,7 @@ if {[catch {
     }
     file mkdir $out
 
-    # the partitions' power from their own sign-off runs
+    # partition power from sign-off
     set partition_watts {}
     set csv [open runs/signoff.csv]
     foreach line [split [read $csv] \n] {
@@ -98,6 +72,8 @@ if {[catch {
     if {[read_spef $spef] != 1} {
         error "$spef was not read"
     }
+
+    # constraints as sign-off reads them
     unset -nocomplain ::env(LAYOUT_SCAN_FREE)
     set ::clock_tree_built 1
     read_sdc $sdc
@@ -105,7 +81,7 @@ if {[catch {
     set_power_activity -input -activity $activity
     set_power_activity -global -activity $activity
 
-    # sheet resistances from the platform's per-micron values
+    # sheet resistances
     set tech [ord::get_db_tech]
     set rc [open $platform/setRC.tcl]
     set sheet {}
@@ -124,13 +100,14 @@ if {[catch {
             error "setRC.tcl gives no resistance for $name"
         }
     }
+    # The platform gives M8 and M9 no resistance, so they take M7's.
     dict set sheet M8 [dict get $sheet M7]
     dict set sheet M9 [dict get $sheet M7]
     dict for {name ohms} $sheet {
         [$tech findLayer $name] setResistance $ohms
     }
 
-    # power: the timer for the top's cells, fixed figures for macros
+    # macro and cell power
     set block [ord::get_db_block]
     set macro_total 0.0
     foreach inst [$block getInsts] {
@@ -152,7 +129,7 @@ if {[catch {
     }
     figure ir_top_cell_power_mw_$net [format %.1f [expr {$cells_total * 1e3}]]
 
-    # feed points of the bump array, as 1.6 um sources on the top straps
+    # bump feed points
     set points [exec python3 scripts/bump_sources.py $def]
     set found [regexp -inline "sources\\.$net = \\\[(\[^\n\]*)\\\]" $points]
     if {![llength $found]} {
@@ -171,9 +148,12 @@ if {[catch {
     }
     figure ir_top_sources_$net $count
 
+    # test case edits
     if {[info exists ::env(IR_EDIT)]} {
         source $::env(IR_EDIT)
     }
+
+    # solve
     set_pdnsim_net_voltage -net VDD -voltage $supply
     set_pdnsim_net_voltage -net VSS -voltage 0
     with_output_to_variable text {

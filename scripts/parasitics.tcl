@@ -1,6 +1,6 @@
-# A pin or port by the name that a report printed.  Timers differ in how
-# they escape brackets and dividers in a name and in a pattern, so both
-# forms are tried and names are compared without their escapes.
+# pin or port by its printed name
+# Timers escape brackets and dividers differently in names and in patterns,
+# so both forms are tried and names are compared without escapes.
 proc find_pin {name} {
     set plain [string map {\\ {}} $name]
     foreach pattern [list $name [string map {[ \\[ ] \\] * \\* ? \\?} $name]] {
@@ -13,9 +13,9 @@ proc find_pin {name} {
     error "$name is not in the design"
 }
 
-# Driver pins of the nets that have loads but lack parasitics, whole or in
-# part.  A driver without loads is left out, since unused SRAM outputs and
-# adder carry pins are routed to nothing.
+# drivers of loaded nets without parasitics
+# Drivers without loads are skipped, because unused SRAM outputs and adder
+# carry pins are routed to nothing.
 proc unannotated_nets {} {
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
     if {![regexp {Found \d+ unannotated drivers} $text]} {
@@ -28,9 +28,9 @@ proc unannotated_nets {} {
             continue
         }
         set pin [find_pin $name]
-        # One step of the walk may also be a cell arc to another output, as
-        # in a full adder, so only inputs and output ports count as loads.
-        # Every arc is followed, since case analysis stops the timer's own.
+        # A step of the walk can be a cell arc to another output, as in a
+        # full adder, so only inputs and output ports count as loads.  Every
+        # arc is followed, since case analysis stops the timer's own.
         set loads 0
         foreach reached [get_fanout -from $pin -flat -pin_levels 1 -trace_arcs all] {
             set direction [get_property $reached direction]

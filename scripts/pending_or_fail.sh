@@ -1,12 +1,8 @@
 #!/bin/bash
-# Runs a check of the project's own; a failure passes only where
-# signoff/pending lists the check's key, and a pass under a listed key
-# fails until the row is removed, so that no stale row stands.
-#   scripts/pending_or_fail.sh KEY COMMAND...
-# PENDING_FILE names another list (the test cases use it).
 set -u
 key=$1
 shift
+# test cases give a list of their own
 pending=${PENDING_FILE:-signoff/pending}
 if [ ! -r "$pending" ]; then
     echo "$key: $pending cannot be read"
@@ -14,8 +10,11 @@ if [ ! -r "$pending" ]; then
 fi
 listed=0
 grep -q "^$key[[:space:]]" "$pending" && listed=1
+
 "$@"
 status=$?
+
+# A pass under a listed key fails, so that no stale row stands.
 if [ $status -eq 0 ]; then
     if [ $listed -eq 1 ]; then
         echo "$key passed but $pending lists it: remove the row"
@@ -23,6 +22,8 @@ if [ $status -eq 0 ]; then
     fi
     exit 0
 fi
+
+# only a measured miss (exit 1) may stand, and only where it is listed
 if [ $status -eq 1 ] && [ $listed -eq 1 ]; then
     echo "$key failed and is listed in $pending"
     exit 0

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# traces each scan chain of a netlist from scan_out back to scan_in
-
 import argparse
 import re
 import sys
@@ -151,8 +149,8 @@ def parse(text):
     return modules
 
 
+# bit names of an instance pin, most significant first as in the netlist
 def pin_bits(cell, modules, pin):
-    """Bit names of an instance pin, most significant first, as in the netlist."""
     nets = cell.pins[pin]
     if cell.kind in modules:
         return dict(zip(modules[cell.kind].bits(pin), nets))
@@ -245,6 +243,7 @@ def main():
     arguments.out.mkdir(parents=True, exist_ok=True)
     texts = [path.read_text() for path in arguments.partition + [arguments.netlist]]
 
+    # partitions, then the level
     failures = []
     partitions = {}
     modules = {}
@@ -285,12 +284,13 @@ def main():
         include.write(f"localparam logic [CHAINS-1:0] TRACED_INVERTED = {len(chains)}'b{parities};\n")
 
     # The simulator reads this copy, not the flow's file, so that it sees the
-    # text that was traced while the flow rewrites the netlists. The cell
-    # models exist in RVT only, and the flavours share one function.
+    # text that was traced even while the flow rewrites the netlists.  The
+    # cell models exist in RVT only, and the flavours share one function.
     with open(arguments.out / "netlist.v", "w") as netlist:
         for text in texts:
             netlist.write(FLAVOUR.sub(r"\1R", text))
 
+    # limits
     for chain in chains:
         if chain["length"] > CHAIN_LIMIT:
             failures.append(f"chain {chain['chain']}: {chain['length']} flops, above {CHAIN_LIMIT}")

@@ -1,8 +1,3 @@
-# Shared by the project's own checks.  Each figure prints as "key value" and
-# each miss as "FAIL key"; finish_check ends the script with exit 1 when a
-# miss was found and 0 otherwise.  A check runs its body under catch and
-# ends with exit 2 on an error, so that a check that cannot run never passes.
-
 set failures {}
 
 proc figure {key value} {
@@ -31,8 +26,7 @@ proc finish_check {name} {
     exit 0
 }
 
-# The kit's technology and cell LEFs, then each SRAM's, then the given LEFs
-# of hardened blocks.
+# kit, SRAM and block LEFs
 proc read_kit_lefs {kit macros {block_lefs {}}} {
     read_lef $kit/lef/asap7_tech.lef
     foreach flavor {L R SL} {
@@ -46,8 +40,8 @@ proc read_kit_lefs {kit macros {block_lefs {}}} {
     }
 }
 
-# The kit's cell Liberty of one corner (folder SS, TT or FF) and each SRAM's
-# view, under the timer's corner name.
+# kit and SRAM Liberty of one corner
+# The kit's folder (SS, TT or FF) is given apart from the timer's corner name.
 proc read_kit_liberty {kit corner folder macros} {
     foreach flavor {L R SL} {
         foreach family {AO INVBUF OA SEQ SIMPLE} {
