@@ -1,5 +1,4 @@
 #!/bin/bash
-# equivalence.sh LEVEL NETLIST STAGES OUT: proves NETLIST equal to the RTL of LEVEL
 set -euo pipefail
 level=$1
 netlist=$(realpath "$2")
@@ -12,7 +11,7 @@ rm -rf "$out"
 mkdir -p "$out/in"
 out=$(realpath "$out")
 
-# boxes: the level's SRAMs, and at the top its partitions
+# black boxes, SRAMs and partitions
 boxes=$(python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "designs/$level.json")
 files=$(python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "designs/$level.json")
 libraries=$(ls "$kit"/SS/*.lib)
@@ -22,7 +21,8 @@ for box in $boxes; do
     fi
 done
 
-# reference without the scan outputs, which only the layout drives
+# reference
+# The scan outputs are left out, because only the layout drives them.
 box_options=""
 for box in $boxes; do
     box_options="$box_options --blackbox $box"
@@ -49,6 +49,7 @@ rest = re.sub(r"\boutput(\s*\[[^]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", bo
 open(sys.argv[2], "w").write(text[:start] + header + rest + text[end:])
 PYTHON
 
+# job
 quoted=$(for library in $libraries; do printf "'%s'," "$library"; done)
 cat > "$out/job.yaml" <<JOB
 input_paths:
@@ -69,6 +70,7 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
+# proof
 cd "$out"
 set +e
 eqcheck --config job.yaml > run.log 2>&1

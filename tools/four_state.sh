@@ -1,6 +1,4 @@
 #!/bin/bash
-# four_state.sh LEVEL OUT [FILE...]: four-state reset run of LEVEL from an
-# unknown start; each FILE stands in for the RTL file of the same name
 set -uo pipefail
 level=$1
 out=$2
@@ -8,6 +6,7 @@ shift 2
 design=designs/$level.json
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# inputs
 for input in "$design" "$cells" tb/reset/reset_x_tb.sv "$@"; do
     if [ ! -f "$input" ]; then
         echo "four_state_$level fail: $input is missing"
@@ -17,7 +16,8 @@ done
 rm -rf "$out"
 mkdir -p "$out"
 
-# file list: the level's RTL with any stand-ins, its SRAM models, the clock gate cell
+# file list
+# Each extra file stands in for the RTL file of the same name.
 python3 - "$design" "$out/files.f" "$@" <<'PYTHON'
 import json
 import os
@@ -33,6 +33,7 @@ open(sys.argv[2], "w").write("\n".join(files) + "\n")
 PYTHON
 [ $? -eq 0 ] || { echo "four_state_$level fail: no file list"; exit 2; }
 
+# run
 options="--top reset_x_tb --seed 1 --threads 2 --build-threads 2 -nospecify -v $cells"
 if [ "$level" = bwm_quadrant ]; then
     options="$options -D PARTITION"
@@ -50,7 +51,8 @@ echo "reset_seconds $seconds"
 if [ $status -eq 0 ] && ! grep -q "^RESET X PASS" "$out/run.log"; then
     status=1
 fi
-# exit 1 for unknown outputs that the run measured, 2 for a run that could not finish
+# Unknown outputs that the run measured give exit 1, and a run that could
+# not finish gives exit 2.
 if [ $status -ne 0 ]; then
     grep -m 10 -E "^ERROR|^FATAL|: error:|: fatal:" "$out/run.log"
     echo "four_state_$level fail (exit $status)"

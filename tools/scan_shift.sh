@@ -1,7 +1,4 @@
 #!/bin/bash
-# scan_shift.sh LEVEL NETLIST OUT [PARTITION...]: shifts a random sequence
-# through every scan chain of NETLIST in poppy, with scan_mode and scan_en
-# high; each PARTITION is the netlist of a partition that LEVEL instantiates
 set -uo pipefail
 level=$1
 netlist=$2
@@ -15,6 +12,7 @@ fail() {
     exit 1
 }
 
+# inputs
 for input in "$netlist" "$@" tb/scan/scan_shift_tb.sv "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"; do
     [ -f "$input" ] || fail "$input is missing"
 done
@@ -31,7 +29,7 @@ status=$?
 cat "$out/trace.log"
 [ $status -eq 0 ] || fail "trace (exit $status)"
 
-# file list: the kit's cell models, the SRAM models, the traced netlist
+# file list
 # dff.v is left out because it defines the kit's DFFHQN cells a second time.
 {
     for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020; do
