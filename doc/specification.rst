@@ -535,12 +535,14 @@ top parts) follow from this and from the six-edge release path.
 Floorplan
 ---------
 
-The outline is about 225 x 500 um. From north to south it holds quadrants 0
-and 1, the top band and quadrants 2 and 3, so the broadcast from the band
-reaches each quadrant across at most one other. Quadrants 2 and 3 are placed
-mirrored north to south (MX), so that the partition's south edge, which
-carries ``bc_``, ``rb_``, ``clk``, ``rst_n`` and the scan controls, faces the
-band in quadrants 1 and 2 and faces the channel stage in quadrants 0 and 3.
+The outline is 212.7 x 503.8 um (107,200 um², against the specification's
+108,000). From north to south it holds quadrants 0 and 1, the top band and
+quadrants 2 and 3, so the broadcast from the band reaches each quadrant
+across at most one other. Quadrants 2 and 3 are placed mirrored north to
+south (MX), so that the partition's south edge, which carries ``bc_``,
+``rb_``, ``clk``, ``rst_n`` and the scan controls, faces the band in
+quadrants 1 and 2 and faces the channel between the quadrants in quadrants 0
+and 3.
 
 .. list-table::
    :header-rows: 1
@@ -549,113 +551,43 @@ band in quadrants 1 and 2 and faces the channel stage in quadrants 0 and 3.
      - Height (um)
      - Contents
    * - north channel
-     - 12
+     - 10
      - AXI, ``axi_aclk``, ``link_up``, ``irq`` and ``err_rail`` pins and
        buffers, the ``link_up`` synchronizers
    * - quadrant 0
-     - 92
+     - 92.88
      -
    * - channel
-     - 8
+     - 10
      - broadcast and read-back stage of quadrant 0, repeaters
    * - quadrant 1
-     - 92
+     - 92.88
      -
-   * - channel
-     - 4
-     - separation
    * - band
-     - 90
-     - top logic and the three top memories
-   * - channel
-     - 4
-     - separation
+     - 92.30
+     - top logic and the three top memories, abutting quadrants 1 and 2
    * - quadrant 2 (MX)
-     - 92
+     - 92.88
      -
    * - channel
-     - 8
+     - 10
      - broadcast and read-back stage of quadrant 3, repeaters
    * - quadrant 3 (MX)
-     - 92
+     - 92.88
      -
    * - south channel
-     - 6
+     - 10
      - edge
    * - total
-     - 500
+     - 503.82
      -
 
-The width is 10 + 205 + 10 = 225 um, with west and east channels that hold
-the top's port buffers. No channel is wider than 12 um. Sizes are snapped to
-the 0.27 um rows and 0.054 um sites.
-
-Partition
-~~~~~~~~~
-
-The partition is 205 x 92 um. Its height is set by two rows of macros, one
-along the north edge for lanes 0 and 1 and one along the south edge for lanes
-2 and 3. The 33.6 um tall ``fakeregfile_128x64`` gives 2 x 33.6 = 67.2 um,
-which leaves 24.8 um between the rows for the lanes' logic and the throttle
-array. The descriptors flow west to east in four lane bands of 23 um.
-
-Each row holds two lanes' three macros side by side, west of the centre. Every
-macro has its pins on one edge on M4 and is placed MY, so the pins face east
-toward the lane logic. A pin-side channel of 4 um takes the fan-out and about
-five hold buffers a pin: 210 signal pins x 5 ``BUFx2`` (0.073 um²) is about
-77 um², which at 60% density along a 33.6 um edge needs 3.8 um. A row is then
-6 x (8.36 + 4) = 74 um wide. The throttle array sits at the centre east of the
-macros, where the four lanes meet, and the taggers and output registers at
-the east edge.
-
-The width follows from the area. Utilization is taken here as standard cell
-area over the core area less the macros.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - um²
-   * - core, 205 x 92
-     - 18,860
-   * - macros, 8 x 8.36 x 33.6 + 4 x 8.36 x 28.0
-     - 3,184
-   * - placeable
-     - 15,676
-   * - cells at 62%
-     - 9,719
-
-At 70,000 cells this is 0.139 um² a cell. ASAP7 scan flops (``SDFHx1``) are
-0.365 um² and a ``NAND2x1`` is 0.087 um², so the estimate holds with about
-9,300 flops if the other cells average about 1.2 ``NAND2x1`` (0.104 um²).
-With the 12,000 register bits counted in the RTL (see `Scan`_) and 58,000
-other cells of that size, the cells take 10,400 um² and the partition grows
-to about 217 um. The width for a synthesized cell area A is
-(A / 0.62 + 3,184) / 92 um. The partition synthesized to 7,919 um² of
-cells at 4 lanes (run P2), which gives (7,919 / 0.62 + 3,184) / 92 = 173 um.
-The layout uses 192.7 x 92.9 um, 62% at the floorplan, which leaves room for
-the scan, clock and repair cells.
-
-The floorplan sizes the core from the synthesized cell area, with every flop
-counted as the scan flop that replaces it, so the figure holds after the
-swap. The row count is fixed at 340 (91.8 um) and the width is rounded up to
-a whole site of 0.054 um. The starting utilization, standard cell area of the
-floorplan's database (tap cells left out) over the core less the macros,
-therefore lies below 62% by at most one site column: 0.054 x 91.8 = 5.0 um²
-of about 14,400 um², or 0.02 point. The layout check holds it within 0.1
-point of 62%, which is that column and the rounding of the figure, and
-reports the utilization after placement without a limit.
-
-Band
-~~~~
-
-The band is 205 x 90 um, because the ``fakeram_256x128`` is 84 um tall and
-needs 3 um above and below. The two 256x128 macros and the 256x64 stand in one
-row west of the band's centre with pins facing east toward the recompute
-engine. The AXI slave sits toward the north side of the band and the
-broadcast drivers along both partition edges. The band is not filled by its
-cells: 205 x 90 less 3,511 um² of macros leaves 14,939 um², and 30,000 cells
-at 0.139 um² need about 4,200 um² (28%).
+The band is the tallest top SRAM (84 um) with 4 um above and below,
+rounded up to whole rows. The width is 10 + 192.67 + 10 = 212.71 um, with
+west and east channels that hold the top's port buffers. Every channel is
+10 um, under the specification's 12 um, and sizes are snapped to the 0.27
+um rows and 0.054 um sites. The plan had taken 225 x 500 um from a 205 um
+partition; the partition came out narrower (see `Partition`_).
 
 Pins
 ~~~~
@@ -671,25 +603,25 @@ Pins
      - west
      - ``ing_`` of each quadrant beside it (392 each), ``clk``, ``rst_n``,
        ``scan_mode``, ``scan_en`` at the band, ``scan_in`` beside its chains
-     - M4, M6
+     - M4
    * - top
      - east
      - ``vrd_`` of each quadrant beside it (416 each), ``scan_out`` beside its
        chains
-     - M4, M6
+     - M4
    * - top
      - north
      - ``s_axi_*`` (128), ``axi_aclk``, ``axi_aresetn``, ``link_up`` (256),
        ``irq``, ``err_rail``
-     - M5, M7
+     - M5
    * - partition
      - west
      - ``ing_`` (392), ``scan_in``
-     - M4, M6
+     - M4
    * - partition
      - east
      - ``vrd_`` (416), ``scan_out``
-     - M4, M6
+     - M4
    * - partition
      - south
      - ``bc_`` (90), ``rb_`` (70), ``clk``, ``rst_n``, ``scan_mode``,
