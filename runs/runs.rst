@@ -345,3 +345,4 @@ Records
    flat_timing
    signoff
    timing_reports
+   ci

@@ -1,0 +1,78 @@
+CI time
+=======
+
+``make ci`` ran every target one after the other until 881e9cf. Its last
+rehearsal before that, on a clean clone of 60ec200 with an empty HOME
+(``.ci/run``), took 90 minutes. Its targets were not timed one by one.
+
+From 881e9cf on, ``make ci`` runs two lanes side by side, each one target
+at a time, and prints each target's time. The sources lane runs the sign-off
+command's checks on the RTL with 4 jobs. The flow lane builds both levels
+with 8 threads and runs the checks on the results. Coverage joined the
+function target, since the requirements ask for it in CI from RTL freeze on.
+
+The rehearsal below ran ``.ci/run`` on a clean clone of 685caa8 with an
+empty HOME and an empty build folder. A mutation check and the project's own
+checks on another build shared the machine for most of its time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Target
+     - Time (s)
+   * - flow
+     - ``layout`` (both levels to GDS, partition views)
+     - 331
+   * - flow
+     - ``early``
+     - 333
+   * - flow
+     - ``checks``
+     - 30
+   * - flow
+     - ``equivalence``
+     - 47
+   * - flow
+     - ``routed``
+     - 553
+   * - flow
+     - ``scan-shift``
+     - 12
+   * - flow
+     - ``flat-timing``
+     - 34
+   * - flow
+     - ``clock-reports``
+     - 14
+   * - flow
+     - ``ir-top``
+     - 9
+   * - sources
+     - ``designs``
+     - 1
+   * - sources
+     - ``function`` (lock, design, bench, coverage)
+     - 193
+   * - sources
+     - ``four-state``
+     - 1
+   * - sources
+     - ``mutants`` (partition 763, top 1,483)
+     - 2,254
+
+The flow lane ended after 1,364 s and the sources lane after 2,449 s. The
+whole run took 40 min 49 s, against 90 min before. The sum of the targets,
+which a serial run would take, is 3,812 s (64 min).
+
+At d9014a2 the partition's mutation check moved to the end of the flow
+lane, so that the top's, the longest target, runs beside the flow alone.
+From the times above the lanes then take about 2,127 s (flow) and 1,678 s
+(sources), about 36 minutes in all. That split was not rehearsed as a whole;
+the CI run of the landing gives its time.
+
+Every check that the requirements ask of CI stays: the sign-off command's
+lock, design, bench and coverage checks and its mutation check at both
+levels, the flow through detailed routing at both levels with its early and
+routed checks, the equivalence proofs, the layout and scan check, and the
+project's scan shift, four-state, flat timing, clock and IR checks.
