@@ -16,6 +16,75 @@ alone ran at d87028f in 1 minute 48 s and wrote 48 files into
 the level's routed database and its ``final.spef``. The top is timed with
 the partitions as their timing views, as sign-off times it.
 
+Release layouts
+---------------
+
+``make timing-reports`` ran again at a784b02 on the layouts of R8b, whose
+final DEF files are byte for byte those of the release run R9, in 1 minute
+47 s with 4 threads. The partition's views are now written with their
+corner's derates (167b039), so its ``fast`` view is FF fresh and equals the
+hand-off's ``ff_fresh`` view in method. The top's ECO repaired setup to
+25 ps (2d0241d). Every figure rests on the typical-only SRAM views and is
+an estimate, and all are on the flow's ``final.spef``, whose vias have no
+resistance. No endpoint fails, and no pin breaks its slew or capacitance
+limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - SS aged setup / hold (ps)
+     - SS fresh setup / hold (ps)
+     - FF fresh setup / hold (ps)
+   * - partition, func
+     - +4.2 / +24.0
+     - +33.5 / +27.1
+     - +194.8 / +8.0
+   * - partition, shift
+     - +9,095.2 / +24.0
+     - +9,124.5 / +27.1
+     - +9,285.8 / +8.0
+   * - top, func
+     - +13.4 / +26.6
+     - +48.7 / +26.6
+     - +241.5 / +10.9
+   * - top, shift
+     - +435.0 / +26.6
+     - +454.0 / +26.6
+     - +683.7 / +10.9
+
+Aging costs the partition 29.3 ps of setup in func and the top 35.3 ps. At
+the top in func at SS aged the path groups read +13.4 ps of setup and
++26.6 ps of hold on ``clk``, +242.1 and +43.3 ps on ``axi_clk``, +146.1
+and +108.9 ps on ``axi_aclk``, and +435.0 ps on the ``set_max_delay``
+bounds. The top's worst setup path is the lane input of R7
+(``ing_desc[1172]`` into ``u_quadrant3``), and its worst hold path ends on
+the scan input of ``u_recompute/group_d[15]``. The tightest clock slew at
+the top is 67.9 ps against 70 ps, at the root buffer of an accumulator's
+clock gate in the recompute engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Trunk wire on its layers
+     - Skew, SS aged / FF fresh (ps)
+     - Mean insertion, SS aged / FF fresh (ps)
+   * - partition
+     - 95.6% on M5-M6
+     - 35.5 / 35.4
+     - 259.7 / 138.2
+   * - top, ``clk``
+     - 97.3% on M6-M7
+     - 45.5 / 38.9
+     - 457.6 / 242.6
+   * - top, ``axi_clk``
+     -
+     - 32.1 / 25.6
+     - 465.1 / 242.6
+
+The sections below record the first hand-off, on R7.
+
 Corners
 -------
 
@@ -53,9 +122,9 @@ typical only.
 The sign-off command's own corners are SS (slow), TT (typical) and FF
 (fast), so SS fresh is not among them and TT was not timed here.
 
-The partition's ``slow``, ``typical`` and ``fast`` views were written by
-the flow in sessions that name no corner role, so all three carry the aged
-late derate. The hand-off copies them unchanged, because the top was built
+On R7 the partition's ``slow``, ``typical`` and ``fast`` views were written
+by the flow in sessions that named no corner role, so all three carried the
+aged late derate. The hand-off copies them unchanged, because the top was built
 and signed off with them, and adds SS fresh and FF fresh views written the
 same way under the fresh roles. An SS aged view written by the hand-off's
 script agreed with ``bwm_quadrant_slow.lib`` within 0.15 ps in each of the
