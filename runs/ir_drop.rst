@@ -55,8 +55,13 @@ The check's figure on the layouts since:
      - 9.023% (63.2 mV)
      - 7.662% (53.6 mV)
      - whole run, commit b71c372
+   * - R9
+     - as R7
+     - 9.0229% (63.2 mV)
+     - 7.6619% (53.6 mV)
+     - release run, ``make signoff`` at d778778
 
-The worst point stayed at the partitions' centres. A ``--only
+The worst point stayed at the partitions' centres (106.368 um) on every run. A ``--only
 ir,grid,routing,slack,electrical`` run on R7 in a scratch checkout passed
 ``ir``, but its solver gave each partition 0 W, since that checkout had no
 sign-off run of the partition (29.4 mW solved in all), so it does not count.
@@ -115,6 +120,10 @@ current at one point.
      - M8 and M9 straps every 10 um
      - 9.21 mV, 1.316%
      - 10.10 mV, 1.443%
+   * - R9 (release run)
+     - as R7
+     - 9.13 mV, 1.304%
+     - 10.10 mV, 1.443%
 
 On R6, halving the sheet resistance of M8 and M9 in a trial copy of the
 check took the drop to 1.614%, that of M7, V6 and V7 to 1.943%, and that of
@@ -124,9 +133,29 @@ R7 puts twice as many straps on both, at the same 1.6 um width; the M8 rule
 allows 2.0 um at most. The bump array, 40 um a supply, did not change
 (``scripts/bump_sources.py`` prints the same 306 and 240 points from R7).
 
-With the partition's own 0.63%, the drop from the bumps to a partition's
-cells is under 2.1% on each rail, inside the sum of the two levels'
-shares.
+The drop from the bumps to a partition's cells is the top's figure and the
+partition's own added, against the sum of the two levels' limits (3%). On
+the release run R9 the partition's whole sign-off run reads 0.594% on VDD
+and 0.627% on VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top (``make ir-top``)
+     - Partition (sign-off)
+     - End to end
+     - Limit
+   * - VDD
+     - 1.304%
+     - 0.594%
+     - 1.898%
+     - 3.0%
+   * - VSS
+     - 1.443%
+     - 0.627%
+     - 2.070%
+     - 3.0%
 
 Check that fails
 ----------------

@@ -1,7 +1,7 @@
 name,figure,value
 bwm_quadrant,bench_lane_throughput_pct,100
 bwm_quadrant,bench_latency_cycles,8
-bwm_quadrant,bench_throttle_update_cycles,69
+bwm_quadrant,bench_throttle_update_cycles,81
 bwm_quadrant,cell_area_um2,10301.2
 bwm_quadrant,core_area_um2,17588.1
 bwm_quadrant,die_area_um2,17895.4
@@ -16,17 +16,17 @@ bwm_quadrant,timed_endpoints,53954
 bwm_quadrant,wire_length_um,436167
 levin_bwm,bench_lane_throughput_pct,100
 levin_bwm,bench_latency_cycles,8
-levin_bwm,bench_throttle_update_cycles,69
-levin_bwm,cell_area_um2,8154.29
+levin_bwm,bench_throttle_update_cycles,81
+levin_bwm,cell_area_um2,8152.7
 levin_bwm,core_area_um2,106393
 levin_bwm,die_area_um2,107166
 levin_bwm,excepted_endpoints,1028
 levin_bwm,exceptions,8
-levin_bwm,hold_slack_ns,0.009938
+levin_bwm,hold_slack_ns,0.010691
 levin_bwm,max_delays_ns,0.909
 levin_bwm,period_ns,0.909
-levin_bwm,power_mw,498.332
-levin_bwm,setup_slack_ns,0.010433
+levin_bwm,power_mw,498.36
+levin_bwm,setup_slack_ns,0.014258
 levin_bwm,synth_cells,31719
 levin_bwm,timed_endpoints,46122
-levin_bwm,wire_length_um,512731
+levin_bwm,wire_length_um,512482

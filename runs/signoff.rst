@@ -290,3 +290,99 @@ that stock blocks break too. ``--record`` replaced the top's row of
 ``runs/signoff.csv`` with these figures. The one open item is the tool row
 for ``ir``; the project's own check reads 1.32% (VDD) and 1.44% (VSS) on
 the same layout (``ir_drop.rst``).
+
+Release run (R9)
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once on a clean clone of
+d778778 with an empty build folder and an empty HOME. It built both levels
+to GDS, ran the partition's whole sign-off run beside the project's own
+checks, then the top's, and ended after 4,001 s (72 minutes) with every
+part at status 0. The final DEF of each level is byte for byte that of R8b.
+
+Partition, ``-j 8``, 23 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  design       14 of 14 items passed, 81 s
+    PASS  lvs          7 of 7 items passed, 173 s
+    PASS  equiv        6 of 6 items passed, 184 s
+    PASS  slack        36 of 36 items passed, 330 s
+    PASS  bench        11 of 11 items passed, 744 s
+    PASS  coverage     3 of 3 items passed, 903 s
+    PASS  drc          3 of 3 items passed, 1117 s
+    PASS  ir           2 of 2 items passed, 1168 s
+    PASS  gatesim      16 of 16 items passed, 1225 s
+    PASS  mutants      2 of 2 items passed, 1403 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS bwm_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, ``-j 8``, 42 minutes::
+
+    PASS  slack        36 of 36 items passed, 416 s
+    PASS  routing      6 of 6 items passed, 588 s
+    PASS  lvs          7 of 7 items passed, 660 s
+    OPEN  ir           0 of 2 items passed, 1065 s
+            fail drop/VDD: 9.0229 % (at most 2), 63.2 mV at u_quadrant0 (106.368, 445.341) [open: tool: ...]
+            fail drop/VSS: 7.6619 % (at most 2), 53.6 mV at u_quadrant3 (106.368, 58.635) [open: tool: ...]
+    PASS  gatesim      16 of 16 items passed, 1200 s
+    PASS  drc          3 of 3 items passed, 2438 s
+    PASS  mutants      2 of 2 items passed, 2538 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN levin_bwm (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The lines left out above are passes. ``--record`` renewed both rows of
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - setup slack, func SS aged
+     - +11.7 ps
+     - +14.3 ps
+   * - hold slack (worst corner)
+     - +9.4 ps (FF)
+     - +10.7 ps (FF)
+   * - power
+     - 117.2 mW
+     - 498.4 mW
+   * - synthesized cells
+     - 55,252
+     - 31,719
+   * - die area (goal)
+     - 17,895 um² (18,000)
+     - 107,166 um² (108,000)
+   * - static IR drop
+     - 0.594% VDD, 0.627% VSS
+     - 9.02% VDD, 7.66% VSS (tool row)
+   * - mutants, all and control
+     - 27 of 30, 17 of 20
+     - 29 of 30 (2 set aside), 20 of 20
+   * - lines and branches
+     - 100%, 99.28%
+     - 100%, 98.83%
+   * - bench goals
+     - throughput 100%, latency 8, update 81 cycles
+     - throughput 100%, latency 8, update 81 cycles
+   * - router DRC, drc deck
+     - 0, 0
+     - 0, 0
+
+At the top the mutation check's analysis finished this time. It set
+aside mutant 19 (the test enable of a clock gate, held by ``[[inserted]]``)
+and mutant 30, and its one survivor is mutant 6 (``runs/mutants.rst``).
+The machine had a 32 GB swap file for this run, because the analysis and
+the proof had been ended by the system at about 23 GB each.
+
+The project's own checks in the same run passed: the layout check of both
+levels (starting utilization 61.99%, SLVT 7.5% and 4.9%, widest channel
+10.24 um, chains of at most 982 and 933 flops), the clock layers (95.6% on
+M5-M6, 97.3% on M6-M7), the scan shift of every chain with no error, flat
+timing in both modes (+4.2 ps setup at SS aged, +9.7 ps hold at FF), the
+clock reports and the top's IR check (1.304% VDD, 1.443% VSS). The
+four-state run passed at the partition and failed at the top on
+``axi_aclk`` as listed.
