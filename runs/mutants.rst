@@ -339,3 +339,16 @@ the check's search for differences that no output uses was again ended by
 the system (exit -9) while its equivalence proof ran beside it, each near
 23 GB on a 47 GB machine, so mutant 19 was not set aside. No survivor was
 proved equivalent by the check itself at either level.
+
+Release run
+-----------
+
+The whole sign-off runs of the release run R9 (``runs/signoff.rst``), on
+the testbench of 91dff7c, gave the partition 27 of 30 and 17 of 20, with
+the survivors 3, 16, 17, 94, 95 and 100 of the table above and control
+mutant 97 proved equivalent by the check. At the top they gave 29 of 30
+and 20 of 20. With a 32 GB swap file the check's analysis finished: it set
+aside mutant 19, as its rule for clock gate test pins says, and mutant 30
+(``~core_reset`` stuck at 1 in the memory initializer's active term), and
+the one survivor is mutant 6. The top's check took 2,538 s of the 42-minute
+run and the partition's 1,403 s.
