@@ -11,16 +11,15 @@ ports and registers are given in the Interface and the design in the
 Specification. This document gives what the chip must provide and what was
 verified.
 
-The block is not signed off. The partition's whole sign-off run at 81775ed
-ends SIGNOFF PASS, and the top's on R7 at b71c372 ends SIGNOFF OPEN with
-one open item, the IR drop figure of the sign-off command. The four-state
-reset run of the top misses on ``axi_aclk``. Both items are described under
-`Open items`_. The figures below are those of R7 unless marked. The latest
-layout, R8b at 2d0241d, changes only the partition's timing views and the
-top's ECO (record "Sixth route"). On R8b the sign-off command's slack and
-electrical checks pass, at +14.3 ps of setup and +10.7 ps of hold at the
-top, and so do the project's layout, flat timing, clock, IR and scan shift
-checks. No whole sign-off run and no hand-off of R8b is recorded yet.
+The block is not signed off. Release 1.0 (release notes) rests on one
+``make signoff`` on a clean clone of d778778, the release run R9: the
+partition ends SIGNOFF PASS, and the top ends SIGNOFF OPEN with one open
+item, the IR drop figure of the sign-off command. The four-state reset run
+of the top misses on ``axi_aclk``. Both items are described under `Open
+items`_. Figures below are those of R7 where marked; the layouts of R8b and
+R9 differ from R7 only in the partition's timing views and the top's ECO
+(record "Sixth route"), and R9 gives +14.3 ps of setup and +10.7 ps of hold
+at the top, +11.7 ps and +9.4 ps in the partition.
 
 Floorplan
 ---------

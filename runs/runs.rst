@@ -322,6 +322,16 @@ written by ``make picture-LEVEL`` from the placed layouts of run P2.
      -
      -
      -
+   * - R9 (d778778, release run)
+     - both
+     - make signoff from a clean clone: partition SIGNOFF PASS, top SIGNOFF OPEN (ir tool row)
+     - +11.7 / +14.3
+     - 0
+     - +9.4 / +10.7
+     - 31 edges over the adjusted capacity at the top, all with free tracks
+     - 0
+     - 72,648 / 58,156 placed cells
+     - 10,301 / 8,153
 
 Synthesis slack (S1) is by ideal clocks and fan-out wires before any
 repair. The placed instance counts include taps, scan flops, repair buffers

@@ -1,0 +1,90 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of levin-bwm is the design, flow and constraints of commit
+d778778. Its figures come from the release run R9, one ``make signoff``
+on a clean clone of that commit with an empty build folder, which took 72
+minutes. The commits that follow it up to the release add run records and
+documents. Among the files that the build and the checks read, only the
+renewed ``runs/signoff.csv`` and the reasons in ``signoff/pending`` changed,
+and neither changes a verdict.
+
+The partition ``bwm_quadrant`` says SIGNOFF PASS (28 checks passed). The top
+``levin_bwm`` says SIGNOFF OPEN: its 28 other checks pass, and the ``ir``
+check stays open under a row of ``signoff/pending`` whose reason starts with
+``tool:``. That check feeds each hardened partition's current into the
+middle of its M6 supply rails and reads 9.02% of drop on VDD and 7.66% on
+VSS, at the partitions' centres. The project's own check of the same layout
+(``make ir-top``) reads 1.30% and 1.44% at the top, and 1.90% and 2.07% from
+the bumps to a partition's cells, against 3%. The design is therefore not
+signed off.
+
+The four-state reset run of the top is a listed miss. ``axi_aclk`` runs
+through the first core reset with an unknown phase and is unknown for 4
+``clk`` cycles after ``rst_n`` is first released. No clear can give a
+divider that keeps running a known phase before the release (record "Four
+state reset run"), and a clear that stopped it would bring back the
+deadlock of design review R6. Every other own check passed in the same run:
+the layout and scan check, the clock layers, the scan shift of every
+chain, flat timing across both levels in both modes, the clock reports and
+the top's IR check.
+
+Main figures of the release run: setup +11.7 ps in the partition and
++14.3 ps at the top at SS aged, hold +9.4 and +10.7 ps, 117.2 mW a
+partition and 498.4 mW in all, 17,895 um² and 107,166 um² of die, no router
+or deck DRC marker, and the testbench goals met (100% lane throughput, 8
+cycles of latency, 81 cycles to apply a sublink loss). Slack figures rest on
+the typical-only SRAM views and are estimates there.
+
+Hand-off
+--------
+
+``make handoff``, run after ``make signoff`` in the release clone at
+d778778, wrote these views in 87 s into ``build/handoff/``, with
+``manifest.tsv`` giving each file's size and SHA-256. Each level's folder
+also holds the logs of its sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``bwm_quadrant``
+     - ``levin_bwm``
+   * - GDS
+     - SRAMs as empty cells
+     - partitions merged in, SRAMs as empty cells
+   * - LEF abstract
+     - the one that the top was built and signed off with
+     - written from the routed database
+   * - Liberty
+     - SS aged, TT fresh and FF fresh views that the top used, and SS fresh
+       and FF fresh written by the hand-off
+     - SS aged, SS fresh and FF fresh, on the partitions' views
+   * - netlist, DEF, SPEF, routed database
+     - final, scan inserted
+     - final, scan inserted
+   * - SDC, one a mode
+     - func and shift, as the timer resolved them at SS aged
+     - func and shift, as the timer resolved them at SS aged
+   * - clock reports
+     - trunk layers (95.6% on M5-M6), skew, insertion and slew at SS aged
+       and FF fresh
+     - trunk layers (97.3% on M6-M7), skew, insertion and slew at SS aged
+       and FF fresh
+
+``make timing-reports`` times each level in each mode at SS aged, SS fresh
+and FF fresh on those views (record "Hand-off and timing reports"). The
+Integration notes give the pins, clocks, resets, grid and budgets.
+
+Open items
+----------
+
+* ``levin_bwm:ir:drop/*``: the sign-off command's IR figure, as above.
+* ``four_state:levin_bwm``: the top's four-state reset run, as above.
+* Mutation survivors that the Interface leaves open: the partition's lane
+  table write edge (mutant 16) and the top's idle code word of the error
+  rail (mutant 6). The other survivors have written proofs of equivalence
+  (record "Mutation runs").

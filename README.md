@@ -12,51 +12,67 @@ on a clock divided by two.
 
 ![routed top level](runs/levin_bwm_route.png)
 
-The design is **not signed off**: the top's sign-off has one open item,
-and the four-state reset run of the top misses (`axi_aclk` is unknown for
-4 cycles after the first release). Both levels are routed with no router
-DRC violation and streamed to GDS (run R7). The partition's whole sign-off
-run says SIGNOFF PASS (28 checks; commit 81775ed, on the partition layout
-that R7 keeps, whose timing views alone were written again since), and the
-top's says SIGNOFF OPEN (28 checks passed, `ir` open). The sign-off
-command's IR check takes each partition's current at the middle of its
-supply rails and reads 9.02% of drop at the top against 2.0%; the
-project's own IR check reads 1.32% (VDD) and 1.44% (VSS), and the item
-stands in `signoff/pending` as a tool row
-([runs/ir_drop.rst](runs/ir_drop.rst)). Flat timing across both levels
-passes in both modes at SS aged and FF
-([runs/fifth_route.rst](runs/fifth_route.rst),
-[runs/signoff.rst](runs/signoff.rst)). Open items stand in
-`signoff/pending`.
+The design is **not signed off**. One `make signoff` on a clean clone of
+commit d778778 (release run R9) gives SIGNOFF PASS for the partition and
+SIGNOFF OPEN for the top, whose 28 other checks pass and whose one open item
+is the sign-off command's IR figure. That check takes each partition's
+current at the middle of its supply rails and reads 9.02% of drop against
+2.0%; the project's own IR check of the same layout reads 1.30% (VDD) and
+1.44% (VSS), and the item stands in `signoff/pending` as a tool row
+([runs/ir_drop.rst](runs/ir_drop.rst)). The four-state reset run of the top
+misses, since `axi_aclk` runs with an unknown phase through the first reset
+and is unknown for 4 cycles after its release
+([runs/four_state.rst](runs/four_state.rst)). Every other own check passes.
+The runs are recorded in [runs/signoff.rst](runs/signoff.rst).
 
 RTL freeze: the RTL and SRAM models are frozen at commit c6dec99. Its one
 change after the first freeze (9e260a9) arms the throttle's counter check
 at the first reset, since from a random start it fired before reset had
 acted and stopped the top's gate-level runs; the partition's netlist is
-unchanged by it.
+unchanged by it. The four-state miss was not fixed in the RTL: no clear
+can give a divider that keeps running a known phase before the first
+release, as the four-state record shows.
+
+## Release 1.0
+
+Release 1.0 is the design, flow and constraints of commit d778778, with the
+records of the commits after it, which change no design, flow, constraint or
+testbench file. Its figures come from the release run R9, one `make signoff`
+on a clean clone of d778778 with an empty build folder. The partition says
+SIGNOFF PASS; the top says SIGNOFF OPEN, open only on the `ir` tool row, for
+which `make ir-top` stands in (1.90% VDD and 2.07% VSS from the bumps to a
+partition's cells, against 3%). The four-state run of the top is a listed
+miss. `make handoff` after `make signoff` built every hand-off view from
+that checkout into `build/handoff/`
+([doc/release_notes.rst](doc/release_notes.rst)).
 
 ## Targets and results
 
+Figures are from the release run R9 unless the run column says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | partition +11.7 ps, top +10.4 ps (sign-off); flat across both levels +4.2 ps | R5 partition, R7 top |
-| Hold at FF fresh and SS aged | >= 0 | partition +9.4 ps, top +9.9 ps (sign-off); flat +9.7 ps (FF), +22.8 ps (SS) | R5 partition, R7 top |
+| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | partition +11.7 ps, top +14.3 ps (sign-off); flat across both levels +4.2 ps | R9 |
+| Hold at FF fresh and SS aged | >= 0 | partition +9.4 ps, top +10.7 ps (sign-off); flat +9.7 ps (FF), +24.0 ps (SS) | R9 |
 | Lanes per partition | 2 to 4 | 4 | S1 |
-| Cells per partition / top | about 70,000 / 30,000 | 55,252 / 31,719 synthesized | sign-off, R5 / R7 |
-| Latency, accept to verdict | at most 10 cycles | 8 cycles | partition sign-off bench, R4 |
-| Lane throughput | 100% | 100% | partition sign-off bench, R4 |
-| Throttle update after a sublink loss | at most 600 cycles | 69 cycles | partition sign-off bench, R4 |
-| Max transition, aged | 150 ps data, 70 ps clock | electrical passes at sign-off at both levels; largest register clock slew 52.4 ps (partition), 54.2 ps (top) | R5 partition, R7 top, clock reports |
-| Clock skew, insertion delay at SS | reported | partition 35.5 ps, 259.7 ps; top 45.5 ps, 453.9 ps on `clk` | R4 partition, R7 top, clock reports |
-| Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 97.3% | R4 / R7 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.63% (sign-off); top 1.32% VDD, 1.44% VSS (`make ir-top`), sign-off 9.02% (tool row, pending) | R4 partition, R7 top |
-| SLVT share | at most 35% of cells | partition 7.5%, top 4.9% of placed cells | R7 layout check |
-| Top channels | at most 12 um | 10.24 um widest | R7 layout check |
-| Scan chains | at most 1,000 flops | 13 a partition (longest 982), 10 of the top's own (longest 933), 62 at the top in all; every chain flushed with no error | R7 scan shift |
-| Four-state reset run | no control output unknown after reset | partition: none; top: `axi_aclk` for 4 cycles after the first release (pending) | four-state run |
-| Coverage | 90% lines and branches | partition 100% / 99.27%, top 100% / 98.83% | d9d46c6 |
-| Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 27 / 14 | d9d46c6 |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R5 partition, R7 top |
+| Cells per partition / top | about 70,000 / 30,000 | 55,252 / 31,719 synthesized | R9 |
+| Outline | at most 18,000 um² partition, 108,000 um² top | 17,895 um² (192.7 x 92.9 um), 107,166 um² (212.7 x 503.8 um) | R9 goals |
+| Partition starting utilization | 62% | 61.99% at the floorplan (held to 62 +- 0.1 points); 69.0% placed | R9 layout check |
+| Latency, accept to verdict | at most 10 cycles | 8 cycles | R9 bench, both levels |
+| Lane throughput | 100% | 100% | R9 bench, both levels |
+| Throttle update after a sublink loss | at most 600 cycles | 81 cycles | R9 bench, both levels |
+| Max transition, aged | 150 ps data, 70 ps clock | electrical passes at both levels; largest register clock slew 52.4 ps (partition), 55.4 ps (top) | R9, clock reports |
+| Clock skew, insertion delay at SS | reported | partition 35.5 ps, 259.7 ps; top 45.5 ps, 457.6 ps on `clk` | R9 clock reports |
+| Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 97.3% | R9 clock layers |
+| Static IR drop | 1.0% partition, 2.0% top, 3% end to end | partition 0.594% VDD, 0.627% VSS (sign-off); top 1.30% VDD, 1.44% VSS (`make ir-top`), sign-off 9.02% (tool row, pending) | R9 |
+| SLVT share | at most 35% of cells | partition 7.5%, top 4.9% of placed cells | R9 layout check |
+| Top channels | at most 12 um | 10.24 um widest | R9 layout check |
+| Scan chains | at most 1,000 flops | 13 a partition (longest 982), 10 of the top's own (longest 933), 62 at the top in all; every chain flushed with no error | R9 scan shift |
+| Four-state reset run | no control output unknown after reset | partition: none; top: `axi_aclk` for 4 cycles after the first release (pending) | R9 four-state run |
+| Coverage | 90% lines and branches | partition 100% / 99.28%, top 100% / 98.83% | R9 |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 29 / 20 | R9 |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R9 |
+| CI time | aim 30 minutes | 40 min 49 s on the rehearsal at 685caa8 (90 min before) | [runs/ci.rst](runs/ci.rst) |
 
 Flow figures rest on the typical-only SRAM views and are estimates there.
 Each figure names its run in [runs/runs.rst](runs/runs.rst).
@@ -65,30 +81,38 @@ Each figure names its run in [runs/runs.rst](runs/runs.rst).
 
 | Level | Outline | Layers | Macros |
 |---|---|---|---|
-| `bwm_quadrant` | 193 x 93 um | M1-M6, power pins on M6 | 8 `fakeregfile_128x64`, 4 `fakeregfile_64x64` |
-| `levin_bwm` | 213 x 504 um | M1-M7, grid on M8-M9 | 2 `fakeram_256x128`, 1 `fakeram_256x64`, 4 partitions |
+| `bwm_quadrant` | 192.7 x 92.9 um | M1-M6, power pins on M6 | 8 `fakeregfile_128x64`, 4 `fakeregfile_64x64` |
+| `levin_bwm` | 212.7 x 503.8 um | M1-M7, grid on M8-M9 | 2 `fakeram_256x128`, 1 `fakeram_256x64`, 4 partitions |
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design and testbench checks and its mutation check at both
-levels; the four-state reset run; the flow at full size through detailed
-routing, ECO and GDS at both levels; the sign-off command's early check on
-each placed layout; the layout check of the floorplan and scan targets and
-the clock-layer report; an equivalence proof of each final netlist against
-its RTL; the sign-off command's layout and timing checks on each routed
-level (`make routed`); the scan shift through every chain; flat timing in
-both modes at SS aged and FF; the clock reports; and the top's static IR
-drop (`make ir-top`). An own check whose miss
-is listed in `signoff/pending` passes CI with a note; any other failure
-fails it.
+The test command is `make ci`, which `.ci/run` calls. It runs two lanes side
+by side ([runs/ci.rst](runs/ci.rst)). One runs the sign-off command's lock,
+design, testbench and coverage checks at both levels, the four-state reset
+run and the top's mutation check. The other runs the flow at full size
+through detailed routing, ECO and GDS at both levels; the sign-off command's
+early check on each placed layout; the layout check of the floorplan and
+scan targets and the clock-layer report; an equivalence proof of each final
+netlist against its RTL; the sign-off command's layout and timing checks on
+each routed level (`make routed`); the scan shift through every chain; flat
+timing in both modes at SS aged and FF; the clock reports; the top's static
+IR drop (`make ir-top`); and the partition's mutation check. An own check
+whose miss is listed in `signoff/pending` passes CI with a note; any other
+failure fails it.
+
+`make signoff` rebuilds both levels to GDS and runs the sign-off command
+whole on the partition, beside it the project's own checks, and then on the
+top (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). It took 72
+minutes in R9. The top's mutation check runs an analysis and a proof of
+about 23 GB each side by side, so a machine of 48 GB needs about 32 GB of
+swap, or the system ends the analysis.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` (and `floorplan`,
 `pdn`, `cts`, `route`, `eco`, `gds`), `make abstract-bwm_quadrant`,
-`make signoff` (the whole sign-off runs), `make pictures`, `make handoff`
-(the views for chip integration, with a manifest, in `build/handoff/`) and
-`make timing-reports` (setup and hold of each level, mode and corner on
-those views, in `build/timing_reports/`). Results go to `build/`.
+`make pictures`, `make handoff` (the views for chip integration, with a
+manifest, in `build/handoff/`) and `make timing-reports` (setup and hold of
+each level, mode and corner on those views, in `build/timing_reports/`).
+Results go to `build/`.
 
 ## Tools
 
@@ -106,6 +130,7 @@ Tcl and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under
 * [doc/design_review.rst](doc/design_review.rst): review findings and their
   tests
 * [doc/integration.rst](doc/integration.rst): notes for chip integration
+* [doc/release_notes.rst](doc/release_notes.rst): release 1.0
 * [tb/README.rst](tb/README.rst): the testbench and its runs
 * [runs/runs.rst](runs/runs.rst): runs and their records
 
