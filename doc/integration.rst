@@ -2,7 +2,7 @@ Integration
 ===========
 
 ``levin_bwm`` is a hard macro of 213 x 504 um on ASAP7 (107,166 um² in the
-top's sign-off run on R7). It holds four hardened copies of the partition
+release run R9). It holds four hardened copies of the partition
 ``bwm_quadrant`` and the top band between them. It takes one core clock
 and two resets, forwards the AXI4-Lite clock that it derives from the core
 clock, and receives 256 asynchronous sublink status bits. Signals use M1 to
@@ -12,14 +12,17 @@ Specification. This document gives what the chip must provide and what was
 verified.
 
 The block is not signed off. Release 1.0 (release notes) rests on one
-``make signoff`` on a clean clone of d778778, the release run R9: the
+``make signoff`` on a clean clone of d778778, the release run R9. The
 partition ends SIGNOFF PASS, and the top ends SIGNOFF OPEN with one open
 item, the IR drop figure of the sign-off command. The four-state reset run
 of the top misses on ``axi_aclk``. Both items are described under `Open
-items`_. Figures below are those of R7 where marked; the layouts of R8b and
-R9 differ from R7 only in the partition's timing views and the top's ECO
-(record "Sixth route"), and R9 gives +14.3 ps of setup and +10.7 ps of hold
-at the top, +11.7 ps and +9.4 ps in the partition.
+items`_.
+
+The final layouts of R9 are byte for byte those of R8b, which differ from
+R7 only in the partition's timing views and the top's ECO (record "Sixth
+route"). Figures below are from R9. The timing and clock reports ran at
+a784b02 on the layouts of R8b and are marked "release layouts". A figure
+that only an earlier run recorded keeps the name of that run.
 
 Floorplan
 ---------
@@ -30,8 +33,8 @@ Quadrants 0 and 1 are placed unrotated (R0), and quadrants 2 and 3 are
 mirrored north to south (MX), so that the partition's south edge, which
 carries its broadcast, read-back, clock, reset and scan control pins, faces
 the band in quadrants 1 and 2. The partition is 193 x 93 um (17,895 um² in
-the partition's sign-off record). Channels surround the partitions and hold
-the top's port buffers, and the widest is 10.24 um (layout check on R7).
+R9). Channels surround the partitions and hold the top's port buffers, and
+the widest is 10.24 um (layout check in R9).
 
 Pins
 ----
@@ -88,8 +91,8 @@ Clocks
      - asynchronous, no clock
 
 ``clk`` must run before and during every reset. Its mean insertion delay to
-the top's registers is 453.9 ps at SS and 240.6 ps at FF, with 45.5 ps and
-38.8 ps of skew (clock report on R7).
+the top's registers is 457.6 ps at SS and 242.6 ps at FF, with 45.5 ps and
+38.9 ps of skew (clock reports on the release layouts).
 
 ``axi_aclk`` is made by a clock gate on ``clk`` that passes every second
 pulse, and is forwarded through a port buffer to the north edge. It rises
@@ -99,8 +102,8 @@ inside, and the chip must use only the rising edge as well. The AXI4-Lite
 master or interconnect segment on ``s_axi_*`` must be clocked from this
 pin. The delay from the gate to the pin is part of every AXI port budget,
 since the budgets count from the pin. Inside, the AXI clock reaches its
-registers at a mean of 462.6 ps at SS (clock report on R7), and
-``axi_aclk`` drives no register of the block.
+registers at a mean of 465.1 ps at SS (clock reports on the release
+layouts), and ``axi_aclk`` drives no register of the block.
 
 The divider runs through every reset. At the start of each core reset it is
 cleared for two ``clk`` cycles and at its end for one, and each clear
@@ -110,8 +113,8 @@ of the chip must accept these longer periods. From power-up the phase of
 ``rst_n`` (an open item).
 
 A ``link_up`` change must stay stable for 8 ``clk`` cycles to count toward
-the update bound of 600 cycles (69 cycles measured by the partition's
-sign-off testbench on R4).
+the update bound of 600 cycles (81 cycles measured by the sign-off
+testbench of both levels in R9).
 
 Resets
 ------
@@ -194,7 +197,7 @@ registers, so the insertion delay given under `Clocks`_ lies between the
 
 An output's hold figure is the hold time that the receiver may require.
 ``irq`` and ``err_rail`` are levels. A descriptor accepted at one edge gives
-its verdict 8 cycles later (partition's sign-off testbench on R4).
+its verdict 8 cycles later (sign-off testbench of both levels in R9).
 
 .. list-table::
    :header-rows: 1
@@ -204,25 +207,21 @@ its verdict 8 cycles later (partition's sign-off testbench on R4).
      - Setup
      - Hold
    * - sign-off ``slack``, top with the partitions as views
-     - R7, b71c372
-     - +10.4 ps
-     - +9.9 ps
-   * - sign-off ``slack``, top
-     - R8b, 2d0241d
+     - R9, d778778
      - +14.3 ps
      - +10.7 ps
    * - timing report of the hand-off, ``axi_aclk`` path group at SS aged
-     - R7, e6130cc
-     - +159.4 ps
-     - +108.7 ps
+     - release layouts, a784b02
+     - +146.1 ps
+     - +108.9 ps
    * - sign-off ``slack``, partition
-     - R4 layout, 81775ed
+     - R9, d778778
      - +11.7 ps
      - +9.4 ps
    * - flat timing of both levels on extracted wires, func
-     - R7
+     - R9
      - +4.2 ps at SS aged
-     - +9.7 ps at FF, +22.8 ps at SS aged
+     - +9.7 ps at FF, +24.0 ps at SS aged
    * - flat timing, shift at SS aged
      - R7
      - +448.6 ps
@@ -235,9 +234,9 @@ Power
 fed from a bump array over it: one 16 um pad of each supply every 40 um in
 both directions, the ``VSS`` array offset from the ``VDD`` array by half
 that pitch. The grid has M8 and M9 straps 1.6 um wide every 10 um for each
-supply (R7) and M7 straps every 10.8 um across the partitions, joined to
-their M6 supply pins. A partition has M1 and M2 rails, M5 and M6 straps and
-its supply pins on M6.
+supply (R7, unchanged in R9) and M7 straps every 10.8 um across the
+partitions, joined to their M6 supply pins. A partition has M1 and M2
+rails, M5 and M6 straps and its supply pins on M6.
 
 The specification allows 3% of static drop on each rail, shared as 1.0% in
 a partition and 2.0% at the top and measured from ideal sources at the
@@ -252,21 +251,24 @@ bumps. The drop in the package and above the pins is the chip's.
      - Run
    * - partition
      - 1.0%
-     - 0.63% (4.4 mV), sign-off ``ir``
-     - R4 layout, 9d16bc9, passed again at 81775ed
+     - 0.594% on ``VDD``, 0.627% on ``VSS``, sign-off ``ir``
+     - R9, d778778
    * - top, project's check
      - 2.0%
-     - 1.316% (9.21 mV) on ``VDD``, 1.443% (10.10 mV) on ``VSS``
-     - ``make ir-top`` on R7
+     - 1.304% (9.13 mV) on ``VDD``, 1.443% (10.10 mV) on ``VSS``
+     - ``make ir-top`` in R9
+   * - bumps to a partition's cells
+     - 3.0%
+     - 1.90% on ``VDD``, 2.07% on ``VSS``
+     - R9, the two rows above added
    * - top, sign-off ``ir``
      - 2.0%
      - 9.02% on ``VDD``, 7.66% on ``VSS``, open
-     - R7, b71c372
+     - R9, d778778
 
-A cell in a partition sees under 2.1% from the bumps on each rail. The
-block draws 498.3 mW at the sign-off workload at the typical corner (R7),
-117.2 mW of it in each partition, of which 87.9 mW are the SRAM views'
-estimates (partition's sign-off record).
+The block draws 498.4 mW at the sign-off workload at the typical corner
+(R9), 117.2 mW of it in each partition, of which 87.9 mW are the SRAM
+views' estimates (partition's sign-off run on the R4 layout).
 
 Scan
 ----
@@ -301,10 +303,10 @@ the reset synchronizers and makes the AXI-domain registers shift on
      - Run
    * - chains, per partition and in all
      - 13, 62
-     - scan shift on R7
+     - scan shift in R9
    * - longest chain, partition's and top's own
      - 982, 933 flops
-     - scan shift at 6390a51
+     - layout check in R9
    * - shortest chain
      - 929 flops
      - scan shift at 6390a51
@@ -316,7 +318,7 @@ the reset synchronizers and makes the AXI-domain registers shift on
      - scan shift at 6390a51
    * - shift of every chain, 1,082 cycles
      - no error
-     - scan shift on R7
+     - scan shift in R9
 
 ``make scan-shift`` writes the traced table of every chain, with its length,
 inversions and first and last flop. Capture and test patterns were not
@@ -384,10 +386,12 @@ was built and signed off, and adds views at SS fresh and FF fresh.
 
 The SRAMs have no layout in the kit and are empty cells in the GDS. Timing
 that rests on the SRAM views is an estimate, since those views are typical
-only. The hand-off of the R7 layouts (48 files, made at d87028f) and its
-timing at each mode and corner are recorded in the run record "Hand-off
-and timing reports". Every level, mode and corner meets setup and hold
-there, and the hand-off's clock reports repeat the figures of R7.
+only. ``make handoff`` ran in the release clone at d778778 after ``make
+signoff`` and wrote 48 files in 87 s (release notes). ``make
+timing-reports`` timed a hand-off of the same layouts at a784b02, in each
+mode and corner (run record "Hand-off and timing reports", section
+"Release layouts"). Every level, mode and corner meets setup and hold
+there, and its clock reports give the figures under `Clocks`_.
 
 Verification
 ------------
@@ -399,51 +403,56 @@ Verification
      - Run
      - Result
    * - whole sign-off, partition
-     - R4 layout, 81775ed
+     - R9, d778778
      - SIGNOFF PASS, 28 checks
    * - whole sign-off, top
-     - R7, b71c372
+     - R9, d778778
      - SIGNOFF OPEN, 28 passed, ``ir`` open
-   * - sign-off slack and electrical checks, top
-     - R8b, 2d0241d
-     - pass
    * - timing reports of the hand-off, each level, mode and corner
-     - R7, e6130cc
+     - release layouts, a784b02
      - setup and hold met
    * - flat timing, func and shift, SS aged and FF
-     - R7
-     - passes (table under `Port budgets`_)
+     - R9
+     - passes (figures under `Port budgets`_)
    * - clock reports
-     - R7 top, R4 partition
-     - register clock slew at most 54.2 ps and 52.4 ps at SS, limit 70 ps
+     - R9
+     - register clock slew at most 55.4 ps (top) and 52.4 ps (partition)
+       at SS, limit 70 ps
    * - clock trunk wire on the trunk layers
-     - R7 top, R4 partition
-     - 97.3% on M6-M7, 95.6% on M5-M6, at least 90% required
+     - R9
+     - 97.3% on M6-M7 (top), 95.6% on M5-M6 (partition), at least 90%
+       required
    * - layout check
-     - R7
+     - R9
      - SLVT 4.9% of the top's placed cells and 7.5% of the partition's,
        widest channel 10.24 um
-   * - equivalence of each final netlist to its RTL
+   * - equivalence of each final netlist to its RTL, project's proof
      - R7
      - both proved equal
    * - static IR drop, project's check
-     - R7
-     - 1.32% on ``VDD``, 1.44% on ``VSS``
+     - R9
+     - 1.30% on ``VDD``, 1.44% on ``VSS``
    * - scan shift through every chain
-     - R7
+     - R9
      - no error
    * - four-state reset run of the RTL
-     - 6390a51
+     - R9
      - partition passes, top misses on ``axi_aclk``
    * - testbench coverage, lines and branches
-     - d9d46c6
-     - partition 100% and 99.27%, top 100% and 98.83%
+     - R9
+     - partition 100% and 99.28%, top 100% and 98.83%
    * - sign-off DRC deck
-     - R7, b71c372
-     - passes, run on 225 of the die's 1,122 windows
+     - R9, d778778
+     - passes at both levels (on R7 the top's run covered 225 of the
+       die's 1,122 windows)
 
 These were not run:
 
+* the project's equivalence proof on the netlists of R8b and R9, which
+  ``make signoff`` does not include (the sign-off command's ``equiv``
+  check passed at both levels in R9);
+* the sign-off command's comparison of figures with the recorded ones,
+  since R9 renewed them (``--record``);
 * dynamic IR drop, and current density, for which the kit has no limits;
 * the antenna check, which the sign-off command does not apply to the
   block;
@@ -477,8 +486,9 @@ Top IR drop by the sign-off command
    The sign-off command's solver takes each partition's current at the
    centre of each of its M6 supply pins, so all 117.2 mW of a partition
    enter the grid on one line across its middle. It reads 9.02% on ``VDD``
-   and 7.66% on ``VSS`` on R7 against 2%. A trial with the partition's
-   rails cut into 5.4 um pieces read 0.77% on R7, and the project's own
-   check, whose solver gives the same drop with the rails whole or cut,
-   reads 1.32% and 1.44% (run record "Static IR drop at the top"). The item
-   stays open as a limitation of the tool.
+   and 7.66% on ``VSS`` against 2%, on R7 and again in R9. A trial with
+   the partition's rails cut into 5.4 um pieces read 0.77% on R7. The
+   project's own check, whose solver gives the same drop with the rails
+   whole or cut, reads 1.30% and 1.44% in R9, and 1.90% and 2.07% from the
+   bumps to a partition's cells against 3% (run record "Static IR drop at
+   the top"). The item stays open as a limitation of the tool.
