@@ -427,7 +427,7 @@ Verification
      - SLVT 4.9% of the top's placed cells and 7.5% of the partition's,
        widest channel 10.24 um
    * - equivalence of each final netlist to its RTL, project's proof
-     - R7
+     - R9 netlists, ``make equivalence`` in the release clone after the run
      - both proved equal
    * - static IR drop, project's check
      - R9
@@ -448,9 +448,6 @@ Verification
 
 These were not run:
 
-* the project's equivalence proof on the netlists of R8b and R9, which
-  ``make signoff`` does not include (the sign-off command's ``equiv``
-  check passed at both levels in R9);
 * the sign-off command's comparison of figures with the recorded ones,
   since R9 renewed them (``--record``);
 * dynamic IR drop, and current density, for which the kit has no limits;

@@ -30,7 +30,9 @@ state reset run"), and a clear that stopped it would bring back the
 deadlock of design review R6. Every other own check passed in the same run:
 the layout and scan check, the clock layers, the scan shift of every
 chain, flat timing across both levels in both modes, the clock reports and
-the top's IR check.
+the top's IR check. The project's equivalence proof, which ``make
+signoff`` does not run, proved both final netlists of R9 equal to the RTL in
+the release clone after the run (``make equivalence``, 37 s).
 
 Main figures of the release run: setup +11.7 ps in the partition and
 +14.3 ps at the top at SS aged, hold +9.4 and +10.7 ps, 117.2 mW a
@@ -43,7 +45,7 @@ Hand-off
 --------
 
 ``make handoff``, run after ``make signoff`` in the release clone at
-d778778, wrote these views in 87 s into ``build/handoff/``, with
+d778778, wrote these views (48 files) in 87 s into ``build/handoff/``, with
 ``manifest.tsv`` giving each file's size and SHA-256. Each level's folder
 also holds the logs of its sessions.
 

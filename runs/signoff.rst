@@ -386,3 +386,8 @@ timing in both modes (+4.2 ps setup at SS aged, +9.7 ps hold at FF), the
 clock reports and the top's IR check (1.304% VDD, 1.443% VSS). The
 four-state run passed at the partition and failed at the top on
 ``axi_aclk`` as listed.
+
+After the run, ``make handoff`` in the release clone at d778778 wrote 48
+files in 87 s with a complete manifest, and ``make equivalence`` there
+(at 875ba19, with the same equivalence script) proved both final netlists
+of R9 equal to their RTL in 37 s. Neither step rebuilt a layout.
