@@ -67,9 +67,29 @@ which a serial run would take, is 3,812 s (64 min).
 
 At d9014a2 the partition's mutation check moved to the end of the flow
 lane, so that the top's, the longest target, runs beside the flow alone.
-From the times above the lanes then take about 2,127 s (flow) and 1,678 s
-(sources), about 36 minutes in all. That split was not rehearsed as a whole;
-the CI run of the landing gives its time.
+A second rehearsal, on a clean clone of 5bb3a0d with an empty HOME, an
+empty build folder, no swap and nothing else on the machine, passed in
+26 min 38 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Targets and times (s)
+     - Lane total (s)
+   * - flow
+     - ``layout`` 279, ``early`` 265, ``checks`` 25, ``equivalence`` 39,
+       ``routed`` 465, ``scan-shift`` 8, ``flat-timing`` 26,
+       ``clock-reports`` 13, ``ir-top`` 8, ``mutants-bwm_quadrant`` 470
+     - 1,598
+   * - sources
+     - ``designs`` 0, ``function`` 157, ``four-state`` 2,
+       ``mutants-levin_bwm`` 1,169
+     - 1,598
+
+In that run the top's mutation check set mutants 19 and 30 aside by rule,
+and its proof of the one survivor (mutant 6) was ended by the system
+(exit -9), as in the first rehearsal; the check passed on its bars.
 
 Every check that the requirements ask of CI stays: the sign-off command's
 lock, design, bench and coverage checks and its mutation check at both

@@ -72,7 +72,7 @@ Figures are from the release run R9 unless the run column says otherwise.
 | Coverage | 90% lines and branches | partition 100% / 99.28%, top 100% / 98.83% | R9 |
 | Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 29 / 20 | R9 |
 | Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R9 |
-| CI time | aim 30 minutes | 40 min 49 s on the rehearsal at 685caa8 (90 min before) | [runs/ci.rst](runs/ci.rst) |
+| CI time | aim 30 minutes | 26 min 38 s on the rehearsal at 5bb3a0d (90 min at 60ec200) | [runs/ci.rst](runs/ci.rst) |
 
 Flow figures rest on the typical-only SRAM views and are estimates there.
 Each figure names its run in [runs/runs.rst](runs/runs.rst).
