@@ -391,3 +391,8 @@ After the run, ``make handoff`` in the release clone at d778778 wrote 48
 files in 87 s with a complete manifest, and ``make equivalence`` there
 (at 875ba19, with the same equivalence script) proved both final netlists
 of R9 equal to their RTL in 37 s. Neither step rebuilt a layout.
+
+At 8518e4d, whose differences from d778778 are records, documents, the
+renewed ``runs/signoff.csv`` and the reasons in ``signoff/pending``, ``make
+handoff`` in the same clone wrote the 48 files again in 66 s with no layout
+rebuilt.
