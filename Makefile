@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include flow/eco.mk
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -73,7 +73,16 @@ quadrant.update({
     "flow": {"config": "flow/flow.mk", "sdc": ["constraints/bwm_quadrant.func.sdc"]},
 })
 
-for name, design in (("levin_bwm", top), ("bwm_quadrant", quadrant)):
+# Release 1.1 of the top: the same RTL and bench with the patches in eco/
+# applied to a copy under build/eco/src, which make writes.
+eco_root = "build/eco/src/"
+eco_top = json.loads(json.dumps(top))
+eco_top["files"] = [eco_root + path for path in top_files]
+eco_top["model"] = eco_root + top["model"]
+eco_top["bench"]["files"] = [eco_root + path for path in bench_files]
+eco_top["bench"]["plusargs"] = plusargs + ["+test=sublink_loss"]
+
+for name, design in (("levin_bwm", top), ("bwm_quadrant", quadrant), ("levin_bwm_eco", eco_top)):
     with open("designs/%s.json" % name, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
