@@ -7,6 +7,8 @@ module reset_x_tb;
   localparam real PERIOD = 0.909;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int AXI_RESET_CYCLES = 16;
+  localparam int READY_FALL_CYCLES = 8;
+  localparam int AXI_ACLK_KNOWN_AFTER = 4;
   localparam int RUN_CYCLES = 600;
 
 `ifdef PARTITION
@@ -46,11 +48,6 @@ module reset_x_tb;
   wire [DATA_WIDTH-1:0] data;
   string group_name [GROUPS];
   int group_width [GROUPS];
-
-  // Edge n is the nth rising edge of clk and a sample at cycle n lies
-  // between edges n and n + 1. Edges 1 to 32 see rst_n low.
-  int cycle = 0;
-  int release_cycle = -1;
 
 `ifdef PARTITION
   logic bc_valid;
@@ -109,6 +106,8 @@ module reset_x_tb;
                    "rb_flow_error", "rb_err_rail", "scan_out"};
     group_width = '{N, N, 1, 1, 1, 1, 2, CHAINS};
   end
+
+  localparam int AXI_ACLK_BIT = -1;
 
   // the broadcast is idle and its word unknown; the tick divider is the
   // TICK_DIV reset value, which the top holds static
@@ -216,28 +215,7 @@ module reset_x_tb;
     link_up = '1;
   end
 
-  // AXI reset for its minimum, counted in known rising edges of axi_aclk
-  int axi_edges = 0;
-  int axi_release_cycle = -1;
-  logic axi_aclk_last = 1'bx;
-
-  initial begin
-    axi_aresetn = 1'b0;
-    wait (axi_edges == AXI_RESET_CYCLES);
-    @(negedge axi_aclk);
-    axi_aresetn = 1'b1;
-  end
-
-  always @(axi_aclk) begin
-    if (axi_aclk_last === 1'b0 && axi_aclk === 1'b1) begin
-      if (axi_aresetn === 1'b0) begin
-        axi_edges++;
-      end else if (axi_release_cycle < 0) begin
-        axi_release_cycle = cycle;
-      end
-    end
-    axi_aclk_last = axi_aclk;
-  end
+  localparam int AXI_ACLK_BIT = CONTROL_WIDTH - CHAINS - 1;
 `endif
 
   // clock, idle lanes, scan off
@@ -252,19 +230,104 @@ module reset_x_tb;
     scan_in = 'x;
   end
 
+  // reset case
+  string reset_case = "power_up";
+  int core_cycles = CORE_RESET_CYCLES;
+  int second_reset_after = 0;
+  int axi_edges_needed = AXI_RESET_CYCLES;
+  int axi_clk_cycles = 0;
+  bit case_set = 1'b0;
+  bit stimulus_done = 1'b0;
+
+  // Edge n is the nth rising edge of clk and a sample at cycle n lies
+  // between edges n and n + 1. The release edge is the first edge that
+  // samples rst_n high.
+  int cycle = 0;
+  int release_cycle = -1;
+  int last_release_cycle = -1;
+  int assert_cycle = -1;
+  bit core_released = 1'b0;
+  int ready_cycle = -1;
+  int release_cycles[$];
+  int assert_cycles[$];
+
   always @(posedge clk) begin
     cycle++;
-    if (rst_n === 1'b1 && release_cycle < 0) begin
-      release_cycle = cycle;
+    if (rst_n === 1'b1 && !core_released) begin
+      core_released = 1'b1;
+      if (release_cycle < 0) begin
+        release_cycle = cycle;
+      end
+      last_release_cycle = cycle;
+      release_cycles.push_back(cycle);
+      ready_cycle = -1;
+    end else if (rst_n === 1'b0 && core_released) begin
+      core_released = 1'b0;
+      assert_cycle = cycle;
+      assert_cycles.push_back(cycle);
     end
   end
 
   initial begin
     rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    void'($value$plusargs("reset_case=%s", reset_case));
+    case (reset_case)
+      "power_up": ;
+      // The AXI reset ends before axi_aclk has a known edge, so it is timed
+      // in clk cycles: 16 periods of 2, and 2 more for the clear at the
+      // start of the reset. The core reset ends 6 cycles later.
+      "axi_first": begin
+        axi_clk_cycles = 2 * AXI_RESET_CYCLES + 2;
+        core_cycles = axi_clk_cycles + 6;
+      end
+      "second_reset": second_reset_after = 300;
+      "long_reset": begin
+        core_cycles = 2 * CORE_RESET_CYCLES;
+        axi_edges_needed = 2 * AXI_RESET_CYCLES;
+      end
+      default: $fatal(1, "reset_x: no reset case %s", reset_case);
+    endcase
+`ifdef PARTITION
+    if (reset_case == "axi_first") begin
+      $fatal(1, "reset_x: the partition has no AXI reset");
+    end
+`endif
+    case_set = 1'b1;
+
+    repeat (core_cycles) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+
+    if (second_reset_after > 0) begin
+      repeat (second_reset_after) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (CORE_RESET_CYCLES) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
+    stimulus_done = 1'b1;
   end
+
+`ifndef PARTITION
+  // AXI reset, counted in known rising edges of axi_aclk
+  int axi_edges = 0;
+  int axi_released_in_cycle = -1;
+  int axi_first_edge_high = -1;
+
+  initial begin
+    axi_aresetn = 1'b0;
+    wait (case_set);
+    if (axi_clk_cycles > 0) begin
+      repeat (axi_clk_cycles) @(posedge clk);
+    end else begin
+      wait (axi_edges == axi_edges_needed);
+    end
+    @(negedge clk);
+    axi_aresetn = 1'b1;
+    axi_released_in_cycle = cycle;
+  end
+`endif
 
   // Outputs are sampled a quarter period after each clk edge, so that both
   // phases of axi_aclk are seen.
@@ -272,10 +335,22 @@ module reset_x_tb;
   int unknown_outputs = 0;
   int last_unknown_cycle = 0;
   int group_last_unknown_cycle [GROUPS];
-  int ready_cycle = -1;
   int samples = 0;
   int start_unknown_bits = -1;
+
+  int ready_figures[$];
+  int fall_figures[$];
   int ready_errors = 0;
+
+  int axi_aclk_unknown_cycles[$];
+  logic axi_aclk_low = 1'bx;
+  int axi_aclk_first_rise = -1;
+  int axi_aclk_last_rise = -1;
+  int axi_aclk_running_from = -1;
+  bit axi_aclk_stopped = 1'b0;
+  int axi_aclk_shortest = 0;
+  int axi_aclk_longest = 0;
+  int clock_errors = 0;
 
   function automatic string bit_name(int index);
     int base = 0;
@@ -288,7 +363,39 @@ module reset_x_tb;
     return "?";
   endfunction
 
-  task automatic sample(string phase);
+  // runs of consecutive cycles as first-last
+  function automatic string cycle_ranges(int cycles[$]);
+    string text = "";
+    int first;
+    if (cycles.size() == 0) begin
+      return "none";
+    end
+    first = cycles[0];
+    foreach (cycles[i]) begin
+      if (i + 1 == cycles.size() || cycles[i + 1] != cycles[i] + 1) begin
+        text = {text, text == "" ? "" : " ", first == cycles[i] ? $sformatf("%0d", first)
+                                                               : $sformatf("%0d-%0d", first, cycles[i])};
+        if (i + 1 < cycles.size()) begin
+          first = cycles[i + 1];
+        end
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic string cycle_list(int cycles[$]);
+    string text = "";
+    if (cycles.size() == 0) begin
+      return "none";
+    end
+    foreach (cycles[i]) begin
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", cycles[i])};
+    end
+    return text;
+  endfunction
+
+  task automatic sample(bit high);
+    string phase = high ? "high" : "low";
     int base = 0;
 
     for (int g = 0; g < GROUPS; g++) begin
@@ -306,40 +413,101 @@ module reset_x_tb;
 
     if ($isunknown(control)) begin
       last_unknown_cycle = cycle;
-      if (release_cycle > 0) begin
-        for (int i = 0; i < CONTROL_WIDTH; i++) begin
-          if ($isunknown(control[i]) && !ever_unknown[i]) begin
-            ever_unknown[i] = 1'b1;
-            unknown_outputs++;
-            $display("reset_x unknown %s = %b at cycle %0d (%0d after release, %s phase)",
-                     bit_name(i), control[i], cycle, cycle - release_cycle, phase);
-          end
+    end
+
+    // Only axi_aclk may be unknown after the release edge, and only before
+    // the cycle that the Interface gives for it.
+    if (release_cycle > 0) begin
+      for (int i = 0; i < CONTROL_WIDTH; i++) begin
+        if (!$isunknown(control[i])) begin
+          continue;
+        end
+        if (i == AXI_ACLK_BIT && (axi_aclk_unknown_cycles.size() == 0 || axi_aclk_unknown_cycles[$] != cycle)) begin
+          axi_aclk_unknown_cycles.push_back(cycle);
+        end
+        if (i == AXI_ACLK_BIT && cycle < release_cycle + AXI_ACLK_KNOWN_AFTER) begin
+          $display("reset_x allowed %s = %b at cycle %0d (%0d after release, %s phase)",
+                   bit_name(i), control[i], cycle, cycle - release_cycle, phase);
+        end else if (!ever_unknown[i]) begin
+          ever_unknown[i] = 1'b1;
+          unknown_outputs++;
+          $display("reset_x unknown %s = %b at cycle %0d (%0d after release, %s phase)",
+                   bit_name(i), control[i], cycle, cycle - release_cycle, phase);
         end
       end
     end
+
+`ifndef PARTITION
+    // A known rise of axi_aclk at edge n is 0 in the low sample of cycle
+    // n - 1 and 1 in the high sample of cycle n. Once it is known in a high
+    // sample it must rise at least every 4 cycles.
+    if (!high) begin
+      axi_aclk_low = axi_aclk;
+    end else if (axi_aclk_low === 1'b0 && axi_aclk === 1'b1) begin
+      axi_aclk_running_from = cycle;
+      axi_aclk_stopped = 1'b0;
+      if (axi_aclk_last_rise < 0) begin
+        axi_aclk_first_rise = cycle;
+      end else if (axi_aclk_shortest == 0 || cycle - axi_aclk_last_rise < axi_aclk_shortest) begin
+        axi_aclk_shortest = cycle - axi_aclk_last_rise;
+      end
+      if (axi_aclk_last_rise > 0 && cycle - axi_aclk_last_rise > axi_aclk_longest) begin
+        axi_aclk_longest = cycle - axi_aclk_last_rise;
+      end
+      axi_aclk_last_rise = cycle;
+      if (axi_aresetn === 1'b0) begin
+        axi_edges++;
+      end else if (axi_first_edge_high < 0) begin
+        axi_first_edge_high = cycle;
+      end
+    end else if (!$isunknown(axi_aclk) && axi_aclk_running_from < 0) begin
+      axi_aclk_running_from = cycle;
+    end
+    if (high && axi_aclk_running_from > 0 && cycle - axi_aclk_running_from > 4 && !axi_aclk_stopped) begin
+      $display("reset_x axi_aclk stopped: no rise from cycle %0d to %0d", axi_aclk_running_from, cycle);
+      axi_aclk_stopped = 1'b1;
+      clock_errors++;
+    end
+`endif
     samples++;
   endtask
 
-  always @(posedge clk) begin
-    #(PERIOD / 4);
-    sample("high");
-
-    // every lane becomes ready at one edge, RESET_TO_READY after the release
-    if (release_cycle > 0 && ready_cycle < 0 && !$isunknown(ing_ready) && ing_ready != '0) begin
+  // ing_ready rises in every lane at one edge, RESET_TO_READY after each
+  // release, stays high until the next reset and falls within
+  // READY_FALL_CYCLES of it
+  task automatic check_ready();
+    if (core_released && ready_cycle < 0 && !$isunknown(ing_ready) && ing_ready != '0) begin
       ready_cycle = cycle;
+      ready_figures.push_back(cycle - last_release_cycle);
     end
-    if (ready_cycle > 0 && ing_ready !== '1) begin
+    if (core_released && ready_cycle > 0 && ing_ready !== '1) begin
       if (ready_errors == 0) begin
         $display("reset_x ing_ready = %b at cycle %0d, %0d after the first ready lane", ing_ready, cycle,
                  cycle - ready_cycle);
       end
       ready_errors++;
     end
+    if (!core_released && assert_cycle > 0 && fall_figures.size() < assert_cycles.size() && ing_ready === '0) begin
+      fall_figures.push_back(cycle - assert_cycle);
+    end
+    if (!core_released && assert_cycle > 0 && cycle >= assert_cycle + READY_FALL_CYCLES && ing_ready !== '0) begin
+      if (ready_errors == 0) begin
+        $display("reset_x ing_ready = %b at cycle %0d, %0d after rst_n was sampled low", ing_ready, cycle,
+                 cycle - assert_cycle);
+      end
+      ready_errors++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    #(PERIOD / 4);
+    sample(1'b1);
+    check_ready();
   end
 
   always @(negedge clk) begin
     #(PERIOD / 4);
-    sample("low");
+    sample(1'b0);
   end
 
   // figures
@@ -348,21 +516,46 @@ module reset_x_tb;
     int known_after;
     bit failed;
 
-    wait (release_cycle > 0);
-    repeat (RUN_CYCLES) @(posedge clk);
+    wait (stimulus_done);
+    repeat (RUN_CYCLES + 1) @(posedge clk);
     #(PERIOD * 3 / 4);
+
+    foreach (release_cycles[i]) begin
+      if (i >= ready_figures.size() || ready_figures[i] != RESET_TO_READY) begin
+        $display("reset_x ing_ready did not rise %0d cycles after the release at cycle %0d", RESET_TO_READY,
+                 release_cycles[i]);
+        ready_errors++;
+      end
+    end
+`ifndef PARTITION
+    if (axi_aclk_last_rise < 0) begin
+      $display("reset_x axi_aclk never rose from a known 0");
+      clock_errors++;
+    end else if (axi_aclk_shortest < 2 || axi_aclk_longest > 4) begin
+      $display("reset_x axi_aclk periods %0d to %0d cycles, last rise at cycle %0d", axi_aclk_shortest,
+               axi_aclk_longest, axi_aclk_last_rise);
+      clock_errors++;
+    end
+    if (axi_first_edge_high < 0) begin
+      $display("reset_x axi_aresetn was never sampled high by a known edge");
+      clock_errors++;
+    end
+`endif
 
     known_from = last_unknown_cycle + 1;
     known_after = known_from > release_cycle ? known_from - release_cycle : 0;
     // a run that never saw an unknown output did not start unknown
-    failed = unknown_outputs != 0 || ready_errors != 0 || ready_cycle - release_cycle != RESET_TO_READY
-             || start_unknown_bits <= 0;
+    failed = unknown_outputs != 0 || ready_errors != 0 || clock_errors != 0 || start_unknown_bits <= 0;
 
     $display("reset_level %s", LEVEL);
-    $display("reset_core_cycles %0d", CORE_RESET_CYCLES);
+    $display("reset_case %s", reset_case);
+    $display("reset_core_cycles %0d", core_cycles);
+    $display("reset_release_cycles %s", cycle_list(release_cycles));
+    $display("reset_assert_cycles %s", cycle_list(assert_cycles));
 `ifndef PARTITION
-    $display("reset_axi_cycles %0d", axi_edges);
-    $display("reset_axi_release_cycle %0d", axi_release_cycle);
+    $display("reset_axi_edges %0d", axi_edges);
+    $display("reset_axi_released_in_cycle %0d", axi_released_in_cycle);
+    $display("reset_axi_first_edge_high %0d", axi_first_edge_high);
 `endif
     $display("reset_release_cycle %0d", release_cycle);
     $display("reset_run_cycles %0d", cycle);
@@ -379,14 +572,22 @@ module reset_x_tb;
     for (int g = 0; g < GROUPS; g++) begin
       $display("reset_known_from_cycle_%s %0d", group_name[g], group_last_unknown_cycle[g] + 1);
     end
-    $display("reset_ready_cycles %0d", ready_cycle < 0 ? -1 : ready_cycle - release_cycle);
+`ifndef PARTITION
+    $display("reset_axi_aclk_unknown_cycles %s", cycle_ranges(axi_aclk_unknown_cycles));
+    $display("reset_axi_aclk_unknown_count %0d", axi_aclk_unknown_cycles.size());
+    $display("reset_axi_aclk_known_by_rule %0d", release_cycle + AXI_ACLK_KNOWN_AFTER);
+    $display("reset_axi_aclk_first_known_rise %0d", axi_aclk_first_rise);
+    $display("reset_axi_aclk_periods %0d %0d", axi_aclk_shortest, axi_aclk_longest);
+`endif
+    $display("reset_ready_cycles %s", cycle_list(ready_figures));
+    $display("reset_ready_fall_cycles %s", cycle_list(fall_figures));
     $display("reset_ready_errors %0d", ready_errors);
     $display("reset_data_unknown_bits %0d", $countbits(data, 1'bx, 1'bz));
     if (failed) begin
-      $error("RESET X FAIL %s: %0d control bits unknown after the release, %0d ready errors",
-             LEVEL, unknown_outputs, ready_errors);
+      $error("RESET X FAIL %s %s: %0d control bits unknown after the release, %0d ready errors, %0d clock errors",
+             LEVEL, reset_case, unknown_outputs, ready_errors, clock_errors);
     end else begin
-      $display("RESET X PASS %s", LEVEL);
+      $display("RESET X PASS %s %s", LEVEL, reset_case);
     end
     $finish;
   end
