@@ -22,7 +22,7 @@ PROVE_LEVEL = tools/equivalence.sh
 # scan shift: level, netlist, output folder, then partition netlists
 SCAN_SHIFT = tools/scan_shift.sh
 
-# four-state reset run: level, output folder, then stand-in RTL files
+# four-state reset run: [-c case], design description or level, output folder, then stand-in RTL files
 FOUR_STATE = tools/four_state.sh
 
 endif
