@@ -69,11 +69,20 @@ scan-shift: layout
 	$(SCAN_SHIFT) bwm_quadrant $(BUILD)/bwm_quadrant/eco.v $(BUILD)/scan/bwm_quadrant
 	$(SCAN_SHIFT) levin_bwm $(BUILD)/levin_bwm/eco.v $(BUILD)/scan/levin_bwm $(BUILD)/bwm_quadrant/eco.v
 
-# both levels from an unknown start
+# both levels from an unknown start, each reset case under its own key
+# (four_state:LEVEL for power-up); the partition has no AXI reset
 four-state:
+	status=0; \
 	for level in $(LEVELS); do \
-		scripts/pending_or_fail.sh four_state:$$level $(FOUR_STATE) $$level $(BUILD)/reset/$$level || exit 1; \
-	done
+		for reset_case in power_up axi_first second_reset long_reset; do \
+			[ $$reset_case = axi_first ] && [ $$level = bwm_quadrant ] && continue; \
+			key=four_state_$$reset_case:$$level; \
+			[ $$reset_case = power_up ] && key=four_state:$$level; \
+			scripts/pending_or_fail.sh $$key $(FOUR_STATE) -c $$reset_case designs/$$level.json \
+				$(BUILD)/reset/$$level/$$reset_case || status=1; \
+		done; \
+	done; \
+	exit $$status
 
 # flat timing of the top with the partitions as netlists, and a clock
 # report of each level, from copies of the final results
