@@ -14,9 +14,8 @@ verified.
 The block is not signed off. Release 1.0 (release notes) rests on one
 ``make signoff`` on a clean clone of d778778, the release run R9. The
 partition ends SIGNOFF PASS, and the top ends SIGNOFF OPEN with one open
-item, the IR drop figure of the sign-off command. The four-state reset run
-of the top misses on ``axi_aclk``. Both items are described under `Open
-items`_.
+item, the IR drop figure of the sign-off command, which is described under
+`Open items`_.
 
 The final layouts of R9 are byte for byte those of R8b, which differ from
 R7 only in the partition's timing views and the top's ECO (record "Sixth
@@ -109,8 +108,9 @@ The divider runs through every reset. At the start of each core reset it is
 cleared for two ``clk`` cycles and at its end for one, and each clear
 stretches one ``axi_aclk`` period to 3 or 4 ``clk`` periods. The AXI logic
 of the chip must accept these longer periods. From power-up the phase of
-``axi_aclk`` is known only from 4 ``clk`` cycles after the first release of
-``rst_n`` (an open item).
+``axi_aclk`` is set by the clear at the end of the first core reset, so a
+simulation that starts unknown sees it unknown until 4 ``clk`` cycles after
+the first edge that samples ``rst_n`` high (see `Resets`_).
 
 A ``link_up`` change must stay stable for 8 ``clk`` cycles to count toward
 the update bound of 600 cycles (81 cycles measured by the sign-off
@@ -149,6 +149,18 @@ run). Core-domain registers answer SLVERR until ``CORE_STATUS`` bit 0 reads
 0. Either reset may be applied alone, with the effects given in the
 Interface. In scan shift ``scan_mode`` bypasses both synchronizers, and the
 resets act directly as inputs on ``clk``.
+
+A chip simulation that starts with every register unknown sees
+``axi_aclk`` unknown in its high phase until 4 ``clk`` cycles after the
+first edge that samples ``rst_n`` high, and sees its first known rising
+edge one cycle later. The AXI side of the chip cannot be clocked from
+``axi_aclk`` before that edge. If the chip times its AXI reset in
+``axi_aclk`` cycles, it must count the 16 cycles from that first known
+rising edge, so ``axi_aresetn`` goes high no earlier than 35 ``clk``
+cycles after the first edge that samples ``rst_n`` high. An AXI reset that
+is released before ``rst_n`` must be timed in ``clk`` cycles, at least 34 of
+them. Silicon needs neither rule, since its divider runs in a real, if
+unknown, phase through the first reset.
 
 Port budgets
 ------------
@@ -435,9 +447,12 @@ Verification
    * - scan shift through every chain
      - R9
      - no error
-   * - four-state reset run of the RTL
-     - R9
-     - partition passes, top misses on ``axi_aclk``
+   * - four-state reset runs of the RTL (power-up, second core reset,
+       reset of twice the minimum, and at the top ``axi_aresetn`` released
+       first)
+     - run record "Four-state reset run", d0b1db2, on the RTL of R9
+     - all seven pass, with ``axi_aclk`` unknown in the 4 cycles the
+       Interface allows
    * - testbench coverage, lines and branches
      - R9
      - partition 100% and 99.28%, top 100% and 98.83%
@@ -456,28 +471,14 @@ These were not run:
 * in flat timing, crosstalk (couplings are read as grounded capacitance)
   and the typical corner;
 * scan capture and test patterns;
-* four-state runs of the netlists, and reset runs with longer resets, a
-  second core reset or ``axi_aresetn`` released first;
+* four-state runs of the netlists;
 * the hand-off's Liberty models against flat timing, its LEF abstract
   against the layout, and its GDS by DRC or LVS.
 
 Open items
 ----------
 
-These stand in ``signoff/pending``.
-
-``axi_aclk`` after power-up
-   From an unknown start ``axi_aclk`` stays unknown for 4 ``clk`` cycles
-   after ``rst_n`` is first released. While ``rst_n`` is held constant
-   during the first reset, every register of a four-state run can only go
-   from unknown to known, so no clear can give a divider that keeps
-   running a known phase before the release. A clear that is known during
-   the first reset would stop ``axi_aclk`` at power-up, the fault of design
-   review item R6. In silicon the divider runs in an unknown phase during
-   the first reset and the AXI domain is still cleared. A chip simulation
-   cannot clock its AXI side from ``axi_aclk`` until 4 ``clk`` cycles after
-   the first core release, and cannot time an AXI reset against it before
-   then (run record "Four-state reset run").
+The item below stands in ``signoff/pending``.
 
 Top IR drop by the sign-off command
    The sign-off command's solver takes each partition's current at the

@@ -40,8 +40,21 @@ core reset ends. Each clear stretches one ``axi_aclk`` period to 3 or 4
 The clear at the start of a reset is found by comparing the synchronized
 reset with its value a cycle before, so it needs a known state. From
 power-up the divider runs in either phase until the clear at the end of the
-first core reset, 4 ``clk`` cycles after ``rst_n`` is first sampled high. A
-four-state simulation shows ``axi_aclk`` unknown until then.
+first core reset. With edge r the first ``clk`` edge that samples ``rst_n``
+high, that clear sets the phase at edge r + 3, and ``axi_aclk`` is known in
+both phases from edge r + 4 on, through every later reset. A four-state
+simulation from an unknown start shows ``axi_aclk`` unknown in its high
+phase before edge r + 4, and its first known rising edge is edge r + 5.
+
+A chip simulation therefore cannot clock its AXI side from ``axi_aclk``
+before edge r + 5. An AXI reset at power-up that is counted in ``axi_aclk``
+cycles is counted from that edge, so that its 16 cycles are the known
+rising edges r + 5 to r + 35. ``axi_aresetn`` is then released at the
+falling edge of ``axi_aclk`` after edge r + 35 at the earliest and is first
+sampled high at edge r + 37. An AXI reset that ends before ``rst_n`` is
+released has no known ``axi_aclk`` edge in such a simulation. It is timed
+in ``clk`` cycles instead and lasts at least 34 of them, since one of its 16
+periods may be stretched to 4 by the clear at the start of the core reset.
 
 Both resets are synchronized in assertion and in release, because both
 clocks run during reset. All reset registers and the divider clear are
