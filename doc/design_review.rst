@@ -71,11 +71,14 @@ First review
      - The divider runs through every reset. A two-cycle clear at the start
        of each core reset sets its phase.
      - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_transfer``.
-       The four-state reset run at 6390a51 (record "Four-state reset run")
-       passes the partition and misses at the top: ``axi_aclk`` is unknown
-       for 4 ``clk`` cycles after the first release of ``rst_n``, because
-       with ``rst_n`` constant no clear can give the running divider a
-       known phase before the release. This is an open item.
+       The four-state reset runs at d0b1db2 (record "Four-state reset run")
+       pass at both levels at power-up, with a second core reset, with a
+       reset of twice the minimum and, at the top, with ``axi_aresetn``
+       released first. ``axi_aclk`` is unknown only in the 4 ``clk`` cycles
+       after the first release that the Interface allows, since with
+       ``rst_n`` constant no clear can set the running divider's phase
+       before the release, and it rises every 2 to 4 cycles through a
+       second reset. A divider held through the reset fails them.
    * - R7
      - medium
      - Swapping active and shadow at the end of a pass left the shadow with

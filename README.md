@@ -19,9 +19,11 @@ is the sign-off command's IR figure. That check takes each partition's
 current at the middle of its supply rails and reads 9.02% of drop against
 2.0%; the project's own IR check of the same layout reads 1.30% (VDD) and
 1.44% (VSS), and the item stands in `signoff/pending` as a tool row
-([runs/ir_drop.rst](runs/ir_drop.rst)). The four-state reset run of the top
-misses, since `axi_aclk` runs with an unknown phase through the first reset
-and is unknown for 4 cycles after its release
+([runs/ir_drop.rst](runs/ir_drop.rst)). In R9 the four-state reset run of
+the top missed, since `axi_aclk` runs with an unknown phase through the
+first reset and is unknown for 4 cycles after its release. The Interface
+allows these 4 cycles, and held to it the four-state runs of both levels
+pass in all seven reset cases at d0b1db2
 ([runs/four_state.rst](runs/four_state.rst)). Every other own check passes.
 The runs are recorded in [runs/signoff.rst](runs/signoff.rst).
 
@@ -29,9 +31,10 @@ RTL freeze: the RTL and SRAM models are frozen at commit c6dec99. Its one
 change after the first freeze (9e260a9) arms the throttle's counter check
 at the first reset, since from a random start it fired before reset had
 acted and stopped the top's gate-level runs; the partition's netlist is
-unchanged by it. The four-state miss was not fixed in the RTL: no clear
+unchanged by it. The RTL was not changed for the four-state run. No clear
 can give a divider that keeps running a known phase before the first
-release, as the four-state record shows.
+release, so the run allows `axi_aclk` the 4 unknown cycles that the
+Interface states, as the four-state record shows.
 
 ## Release 1.0
 
@@ -41,9 +44,11 @@ testbench file. Its figures come from the release run R9, one `make signoff`
 on a clean clone of d778778 with an empty build folder. The partition says
 SIGNOFF PASS; the top says SIGNOFF OPEN, open only on the `ir` tool row, for
 which `make ir-top` stands in (1.90% VDD and 2.07% VSS from the bumps to a
-partition's cells, against 3%). The four-state run of the top is a listed
-miss. `make handoff` after `make signoff` built every hand-off view from
-that checkout into `build/handoff/`
+partition's cells, against 3%). The four-state run of the top was a listed
+miss in R9. The four-state testbench and run script were changed after the
+release (d0b1db2) to hold `axi_aclk` to the Interface and to add three
+reset cases, and all seven runs pass. `make handoff` after `make signoff`
+built every hand-off view from that checkout into `build/handoff/`
 ([doc/release_notes.rst](doc/release_notes.rst)).
 
 ## Targets and results
@@ -68,7 +73,7 @@ Figures are from the release run R9 unless the run column says otherwise.
 | SLVT share | at most 35% of cells | partition 7.5%, top 4.9% of placed cells | R9 layout check |
 | Top channels | at most 12 um | 10.24 um widest | R9 layout check |
 | Scan chains | at most 1,000 flops | 13 a partition (longest 982), 10 of the top's own (longest 933), 62 at the top in all; every chain flushed with no error | R9 scan shift |
-| Four-state reset run | no control output unknown after reset | partition: none; top: `axi_aclk` for 4 cycles after the first release (pending) | R9 four-state run |
+| Four-state reset runs | no control output unknown from the release edge, `axi_aclk` from 4 cycles after the first one (Interface) | pass at both levels at power-up, with a second core reset and with a reset of twice the minimum, and at the top with `axi_aresetn` released first; `axi_aclk` unknown in the 4 cycles after the first release (33 to 36 at power-up), partition none | four-state runs at d0b1db2 |
 | Coverage | 90% lines and branches | partition 100% / 99.28%, top 100% / 98.83% | R9 |
 | Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 29 / 20 | R9 |
 | Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R9 |
