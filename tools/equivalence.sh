@@ -4,6 +4,8 @@ level=$1
 netlist=$(realpath "$2")
 stages=$(realpath "$3")
 out=$4
+# the level's description, unless another is given (a patched release)
+design=${5:-designs/$level.json}
 root=$(pwd -P)
 kit=$root/build/kit/lib
 
@@ -12,8 +14,8 @@ mkdir -p "$out/in"
 out=$(realpath "$out")
 
 # black boxes, SRAMs and partitions
-boxes=$(python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "designs/$level.json")
-files=$(python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "designs/$level.json")
+boxes=$(python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "$design")
+files=$(python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 libraries=$(ls "$kit"/SS/*.lib)
 for box in $boxes; do
     if [ -f "$kit/$box.lib" ]; then
