@@ -21,12 +21,12 @@ FUNCTION_CHECKS := lock,design,bench,coverage
 
 define function_rules
 .PHONY: function-$(1) mutants-$(1)
-function-$(1):
-	env -u LAYOUT_SCAN_FREE signoff run signoff/$(1).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) \
+function-$(1): eco-sources
+	env -u LAYOUT_SCAN_FREE signoff run $(CONFIG_$(1)) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) \
 		--out $(SIGNOFF_OUT)/$(1).function
 
-mutants-$(1):
-	env -u LAYOUT_SCAN_FREE signoff run signoff/$(1).toml --only mutants -j $(SIGNOFF_CORES) \
+mutants-$(1): eco-sources
+	env -u LAYOUT_SCAN_FREE signoff run $(CONFIG_$(1)) --only mutants -j $(SIGNOFF_CORES) \
 		--out $(SIGNOFF_OUT)/$(1).mutants
 endef
 
@@ -35,21 +35,18 @@ $(foreach level,$(LEVELS),$(eval $(call function_rules,$(level))))
 function: $(foreach level,$(LEVELS),function-$(level))
 mutants: $(foreach level,$(LEVELS),mutants-$(level))
 
-# the flow at full size through detailed routing, ECO and GDS at both levels
-layout: gds-bwm_quadrant abstract-bwm_quadrant gds-levin_bwm
+# the flow at full size through detailed routing, ECO and GDS at both levels,
+# and the release 1.1 ECO on the top
+layout: gds-bwm_quadrant abstract-bwm_quadrant gds-levin_bwm_eco
 
 # constraints and taps on the placed databases
 early: layout
-	for level in $(LEVELS); do \
-		env -u LAYOUT_SCAN_FREE signoff run signoff/$$level.toml --early $(BUILD)/$$level/place.def -j $(SIGNOFF_CORES) \
-			--out $(SIGNOFF_OUT)/$$level.early || exit 1; \
-	done
+	$(foreach level,$(LEVELS),env -u LAYOUT_SCAN_FREE signoff run $(CONFIG_$(level)) --early $(EARLY_DEF_$(level)) \
+		-j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(level).early &&) true
 
 # floorplan and scan targets on the placed layouts, clock layers on the routed ones
 checks: layout
-	for level in $(LEVELS); do \
-		$(MAKE) --no-print-directory check-$$level clock-layers-$$level || exit 1; \
-	done
+	$(MAKE) --no-print-directory check-bwm_quadrant clock-layers-bwm_quadrant check-levin_bwm clock-layers-levin_bwm_eco
 
 # The sign-off command's layout and timing checks on each routed level:
 # macros, supply connections, opens, shorts, router DRC, slack and
@@ -60,26 +57,25 @@ checks: layout
 ROUTED_CHECKS := placement,macros,grid,routing,parasitics,slack,electrical
 
 routed: layout
-	for level in $(LEVELS); do \
-		env -u LAYOUT_SCAN_FREE signoff run signoff/$$level.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_CORES) \
-			--out $(SIGNOFF_OUT)/$$level.routed || exit 1; \
-	done
+	$(foreach level,$(LEVELS),env -u LAYOUT_SCAN_FREE signoff run $(CONFIG_$(level)) --only $(ROUTED_CHECKS) \
+		-j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(level).routed &&) true
 
 # every scan chain of the final netlists flushed in the simulator
 scan-shift: layout
-	$(SCAN_SHIFT) bwm_quadrant $(BUILD)/bwm_quadrant/eco.v $(BUILD)/scan/bwm_quadrant
-	$(SCAN_SHIFT) levin_bwm $(BUILD)/levin_bwm/eco.v $(BUILD)/scan/levin_bwm $(BUILD)/bwm_quadrant/eco.v
+	$(SCAN_SHIFT) bwm_quadrant $(RESULT_bwm_quadrant)/eco.v $(BUILD)/scan/bwm_quadrant
+	$(SCAN_SHIFT) levin_bwm $(RESULT_levin_bwm)/eco.v $(BUILD)/scan/levin_bwm $(RESULT_bwm_quadrant)/eco.v
 
 # both levels from an unknown start, each reset case under its own key
 # (four_state:LEVEL for power-up); the partition has no AXI reset
-four-state:
+four-state: eco-sources
 	status=0; \
 	for level in $(LEVELS); do \
 		for reset_case in power_up axi_first second_reset long_reset; do \
 			[ $$reset_case = axi_first ] && [ $$level = bwm_quadrant ] && continue; \
 			key=four_state_$$reset_case:$$level; \
 			[ $$reset_case = power_up ] && key=four_state:$$level; \
-			scripts/pending_or_fail.sh $$key $(FOUR_STATE) -c $$reset_case designs/$$level.json \
+			design=$(DESIGN_bwm_quadrant); [ $$level = levin_bwm ] && design=$(DESIGN_levin_bwm); \
+			scripts/pending_or_fail.sh $$key $(FOUR_STATE) -c $$reset_case $$design \
 				$(BUILD)/reset/$$level/$$reset_case || status=1; \
 		done; \
 	done; \
@@ -94,7 +90,8 @@ flat-timing: layout
 	rm -rf $(TIMING)/flat_inputs
 	for level in $(LEVELS); do \
 		mkdir -p $(TIMING)/flat_inputs/$$level && \
-		cp -p $(BUILD)/$$level/eco.v $(BUILD)/$$level/final.spef $(TIMING)/flat_inputs/$$level/ || exit 2; \
+		result=$(RESULT_bwm_quadrant); [ $$level = levin_bwm ] && result=$(RESULT_levin_bwm); \
+		cp -p $$result/eco.v $$result/final.spef $(TIMING)/flat_inputs/$$level/ || exit 2; \
 	done
 	status=0; \
 	for mode in func shift; do for role in slow fast; do \
@@ -113,7 +110,7 @@ IR := $(BUILD)/ir
 ir-top: layout
 	rm -rf $(IR)/inputs
 	mkdir -p $(IR)/inputs/levin_bwm $(IR)/inputs/bwm_quadrant
-	cp -p $(BUILD)/levin_bwm/final.def $(BUILD)/levin_bwm/final.spef $(IR)/inputs/levin_bwm/
+	cp -p $(RESULT_levin_bwm)/final.def $(RESULT_levin_bwm)/final.spef $(IR)/inputs/levin_bwm/
 	cp -p $(BUILD)/bwm_quadrant/bwm_quadrant.lef $(BUILD)/bwm_quadrant/bwm_quadrant_typical.lib $(IR)/inputs/bwm_quadrant/
 	status=0; \
 	for net in VDD VSS; do \
@@ -129,7 +126,7 @@ define clock_report_rules
 clock-report-$(1): layout
 	rm -rf $(TIMING)/clock_inputs_$(1)
 	mkdir -p $(foreach level,$(1) $(HARDENED_$(1)),$(TIMING)/clock_inputs_$(1)/$(level))
-	cp -p $(BUILD)/$(1)/eco.odb $(TIMING)/clock_inputs_$(1)/$(1)/
+	cp -p $(RESULT_$(1))/eco.odb $(TIMING)/clock_inputs_$(1)/$(1)/
 	$(foreach block,$(HARDENED_$(1)),cp -p $(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib \
 		$(BUILD)/$(block)/$(block)_fast.lib $(TIMING)/clock_inputs_$(1)/$(block)/ &&) true
 	status=0; \
@@ -190,7 +187,7 @@ ci:
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := four-state checks scan-shift flat-timing clock-reports ir-top
-signoff_level = env -u LAYOUT_SCAN_FREE signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+signoff_level = env -u LAYOUT_SCAN_FREE signoff run $(CONFIG_$(1)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	> $(BUILD)/signoff-$(1).log 2>&1
 
 signoff: layout
@@ -205,19 +202,14 @@ signoff: layout
 	echo "signoff: partition $$partition_status, own checks $$own, top $$top_status, $$(( $$(date +%s) - start )) s"; \
 	[ $$partition_status -eq 0 ] && [ $$own -eq 0 ] && [ $$top_status -eq 0 ]
 
-pictures: $(foreach level,$(LEVELS),picture-$(level))
+pictures: picture-bwm_quadrant picture-levin_bwm_eco
 
 clean:
 	rm -rf $(BUILD)/*
 
-# the last netlist of the flow against the RTL
-LAST_STAGE_bwm_quadrant := eco
-LAST_STAGE_levin_bwm := eco
-
+# the last netlist of each level against its RTL: the partition's flow and
+# the top's ECO
 equivalence: layout
-	for level in $(LEVELS); do \
-		case $$level in bwm_quadrant) stage=$(LAST_STAGE_bwm_quadrant);; *) stage=$(LAST_STAGE_levin_bwm);; esac; \
-		$(PROVE_LEVEL) $$level $(BUILD)/$$level/$$stage.v $(BUILD)/$$level/synth_stages \
-			$(BUILD)/$$level/equivalence || exit 1; \
-	done
+	$(foreach level,$(LEVELS),$(PROVE_LEVEL) $(level) $(RESULT_$(level))/eco.v $(STAGES_$(level)) \
+		$(RESULT_$(level))/equivalence $(DESIGN_$(level)) &&) true
 include flow/handoff.mk

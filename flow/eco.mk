@@ -6,6 +6,20 @@ ECO_SOURCES := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 DESIGN_JSON_levin_bwm_eco := designs/levin_bwm_eco.json
 
+# What each level's checks judge: the partition as built, and the top of
+# release 1.1, which is the 1.0 top with the ECO.  The 1.0 top keeps its
+# own configuration, signoff/levin_bwm.toml.
+RESULT_bwm_quadrant := $(BUILD)/bwm_quadrant
+RESULT_levin_bwm := $(ECO)
+CONFIG_bwm_quadrant := signoff/bwm_quadrant.toml
+CONFIG_levin_bwm := signoff/levin_bwm_eco.toml
+DESIGN_bwm_quadrant := designs/bwm_quadrant.json
+DESIGN_levin_bwm := designs/levin_bwm_eco.json
+EARLY_DEF_bwm_quadrant := $(BUILD)/bwm_quadrant/place.def
+EARLY_DEF_levin_bwm := $(ECO)/repair.def
+STAGES_bwm_quadrant := $(BUILD)/bwm_quadrant/synth_stages
+STAGES_levin_bwm := $(ECO)/synth_stages
+
 # patched copy
 $(BUILD)/eco/sources.sum: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv models/*.sv) FORCE
 	$(update_sum)
@@ -66,7 +80,10 @@ $(ECO)/levin_bwm.png: $(ECO)/eco.odb flow/picture.tcl
 	PICTURE_LEVEL=levin_bwm PICTURE_DEF=$(ECO)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(ECO)/picture.log 2>&1 || (tail -20 $(ECO)/picture.log; exit 1)
 
-.PHONY: eco-levin_bwm gds-levin_bwm_eco picture-levin_bwm_eco
+.PHONY: eco-levin_bwm gds-levin_bwm_eco picture-levin_bwm_eco clock-layers-levin_bwm_eco
 eco-levin_bwm: $(ECO)/eco.odb
+clock-layers-levin_bwm_eco: $(ECO)/eco.odb
+	tclsh scripts/clock_layers.tcl levin_bwm $(ECO)/final.def
+
 gds-levin_bwm_eco: $(ECO)/final.gds
 picture-levin_bwm_eco: $(ECO)/levin_bwm.png

@@ -374,8 +374,9 @@ if {$moved > 0 || $resized > 0} {
     close $report
     error "the ECO moved or resized cells of 1.0"
 }
-save_stage sublink_loss_repair
-report_stage sublink_loss_repair
+save_stage repair
+write_def $build/repair.def
+report_stage repair
 
 # Wires of every net whose pins changed are routed again; the rest stay.
 set rerouted 0
