@@ -37,6 +37,10 @@ handoff-$(1): $(foreach block,$(HARDENED_$(1)),handoff-$(block))
 	cp -p $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	$(foreach file,$(call handoff_copies,$(1)),cp -p $(BUILD)/$(1)/$(file) $(HANDOFF)/$(1)/ &&) true
 
+# via resistance of the database that the SPEF was extracted from
+	HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF) \
+		$$(PLACE_AND_ROUTE) scripts/handoff_vias.tcl $(call handoff_run,$(HANDOFF)/logs/$(1)/vias.log)
+
 # abstract
 	$(if $(call handoff_copies,$(1)),,HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF) \
 		$$(PLACE_AND_ROUTE) scripts/handoff_lef.tcl $(call handoff_run,$(HANDOFF)/logs/$(1)/lef.log))
