@@ -7,7 +7,7 @@ HANDOFF_CORNERS := ss_aged ss_fresh ff_fresh
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 
-handoff handoff-% timing-reports timing-reports-%: THREADS = $(HANDOFF_THREADS)
+handoff handoff-% timing-reports timing-reports-% handoff-timing: THREADS = $(HANDOFF_THREADS)
 
 # A partition hands off the abstract and timing views that the top was
 # built and signed off with, and adds its fresh corners.  The top's views
@@ -109,3 +109,25 @@ timing-reports: handoff $(foreach level,$(LEVELS),timing-reports-$(level))
 		cat $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 			$(TIMING_REPORTS)/$(level)/$(mode)_$(corner).tsv))) ) > $(TIMING_REPORTS)/summary.tsv
 	column -t $(TIMING_REPORTS)/summary.tsv
+
+# each level as chip integration times it, from the hand-off's netlist,
+# SPEF and resolved SDC, beside the sign-off command's figures on the same
+# layout
+HANDOFF_TIMING := $(BUILD)/handoff_timing
+HANDOFF_TIMING_CORNERS := ss_aged ff_fresh
+
+.PHONY: handoff-timing
+handoff-timing: handoff
+	rm -rf $(HANDOFF_TIMING)
+	status=0; \
+	for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_TIMING_CORNERS); do \
+		mkdir -p $(HANDOFF_TIMING)/$$level; \
+		log=$(HANDOFF_TIMING)/$$level/$${mode}_$$corner.log; \
+		HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) \
+			HANDOFF_TIMING=$(HANDOFF_TIMING) $(PLACE_AND_ROUTE) scripts/handoff_timing.tcl > $$log 2>&1; \
+		code=$$?; grep -E '^(handoff_(setup|hold)_wns|FAIL |ERROR )' $$log; \
+		if [ $$code -gt $$status ]; then status=$$code; fi; \
+	done; done; done; \
+	exit $$status
+	tclsh scripts/handoff_compare.tcl $(HANDOFF) $(SIGNOFF_OUT) $(HANDOFF_TIMING)
+	column -t $(HANDOFF_TIMING)/against_signoff.tsv

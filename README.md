@@ -110,9 +110,11 @@ swap, or the system ends the analysis.
 Other targets: `make synth-LEVEL`, `make place-LEVEL` (and `floorplan`,
 `pdn`, `cts`, `route`, `eco`, `gds`), `make abstract-bwm_quadrant`,
 `make pictures`, `make handoff` (the views for chip integration, with a
-manifest, in `build/handoff/`) and `make timing-reports` (setup and hold of
-each level, mode and corner on those views, in `build/timing_reports/`).
-Results go to `build/`.
+manifest, in `build/handoff/`), `make timing-reports` (setup and hold of
+each level, mode and corner on those views, in `build/timing_reports/`) and
+`make handoff-timing` (each level timed from the hand-off's netlist, SPEF
+and SDC alone at SS aged and FF fresh, beside the sign-off command's
+figures, in `build/handoff_timing/`). Results go to `build/`.
 
 ## Tools
 
