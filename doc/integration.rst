@@ -370,7 +370,9 @@ was built and signed off, and adds views at SS fresh and FF fresh.
    * - netlist
      - Verilog of the routed and repaired block, scan inserted
    * - SPEF
-     - parasitics of the routed block
+     - parasitics of the routed block from the flow's extraction, with
+       couplings, each via at the platform's resistance per cut (17.2 ohm
+       on V1 to V3, 11.8 on V4 and V5, 8.2 on V6)
    * - SDC
      - one file for each mode (func and shift), resolved by the timer, in
        ps and fF, with the derates of SS aged (fresh corners take a late
@@ -391,7 +393,65 @@ signoff`` and wrote 48 files in 87 s (release notes). ``make
 timing-reports`` timed a hand-off of the same layouts at a784b02, in each
 mode and corner (run record "Hand-off and timing reports", section
 "Release layouts"). Every level, mode and corner meets setup and hold
-there, and its clock reports give the figures under `Clocks`_.
+there, and its clock reports give the figures under `Clocks`_. Since
+6fc1e5c the hand-off also checks that each routed database holds the
+platform's via resistance, and writes 50 files.
+
+Timing on the hand-off views
+----------------------------
+
+``make handoff-timing`` times each level as chip integration receives it:
+the hand-off's netlist, SPEF and resolved SDC, and at the top the
+partition's hand-off view of the corner (``bwm_quadrant_slow.lib`` at SS
+aged, ``bwm_quadrant_ff_fresh.lib`` at FF fresh). At FF fresh the late cell
+derates of the SDC are set to 1.05 (1.10 on the SRAMs). It ran at 6fc1e5c
+on the layouts of R9 and sets each worst slack beside the sign-off
+command's from R9 on the same layout (the DEF sums are compared). A
+negative difference means the views are pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, func
+     - Setup, hand-off / sign-off (ps)
+     - Difference
+     - Hold, hand-off / sign-off (ps)
+     - Difference
+   * - partition, SS aged
+     - +4.2 / +11.7
+     - -7.5
+     - +24.0 / +24.0
+     - 0.0
+   * - partition, FF fresh
+     - +195.4 / +194.4
+     - +1.0
+     - +8.1 / +9.4
+     - -1.3
+   * - top, SS aged
+     - +13.4 / +14.3
+     - -0.9
+     - +26.6 / +26.5
+     - +0.1
+   * - top, FF fresh
+     - +240.4 / +240.2
+     - +0.2
+     - +10.9 / +10.7
+     - +0.2
+
+In shift the differences are the same at the partition, and at the top
+-10.9 ps of setup at SS aged on the ``link_up`` bound, -2.4 ps at FF fresh
+and +0.1 and +0.2 ps of hold. On these layouts a setup figure from the
+hand-off's views is therefore at most 1.0 ps above sign-off's and up to
+7.5 ps below it in func, and a hold figure within 1.3 ps of it. The setup
+gap is the extraction. Summed over the nets, the SPEF holds 9.5% more
+capacitance than the sign-off command's extraction at the partition and
+8.7% more at the top, and up to 2% less resistance, while both give each
+via the same resistance. OpenSTA reads the same views within 0.7 ps
+of the figures above, but for the partition's FF hold, which it gives as
++9.7 ps, 0.3 ps above sign-off (run record "Hand-off and timing reports",
+sections "Hand-off views against sign-off" to "Where the difference comes
+from"). The partition's ``slow``, ``typical`` and ``fast`` views, which the
+top was built and signed off with, rest on the same extraction as the SPEF.
 
 Verification
 ------------
@@ -411,6 +471,10 @@ Verification
    * - timing reports of the hand-off, each level, mode and corner
      - release layouts, a784b02
      - setup and hold met
+   * - hand-off views from netlist, SPEF and SDC, SS aged and FF fresh
+     - R9 layouts, ``make handoff-timing`` at 6fc1e5c
+     - setup and hold met, within 7.5 ps of sign-off (figures under
+       `Timing on the hand-off views`_)
    * - flat timing, func and shift, SS aged and FF
      - R9
      - passes (figures under `Port budgets`_)

@@ -25,9 +25,9 @@ final DEF files are byte for byte those of the release run R9, in 1 minute
 corner's derates (167b039), so its ``fast`` view is FF fresh and equals the
 hand-off's ``ff_fresh`` view in method. The top's ECO repaired setup to
 25 ps (2d0241d). Every figure rests on the typical-only SRAM views and is
-an estimate, and all are on the flow's ``final.spef``, whose vias have no
-resistance. No endpoint fails, and no pin breaks its slew or capacitance
-limit.
+an estimate, and all are on the flow's ``final.spef``, whose vias carry the
+platform's resistance (section `Via resistance`_). No endpoint fails, and no
+pin breaks its slew or capacitance limit.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,241 @@ clock gate in the recompute engine.
      -
      - 32.1 / 25.6
      - 465.1 / 242.6
+
+Hand-off views against sign-off
+-------------------------------
+
+``make handoff-timing`` ran at 6fc1e5c on the layouts of the release run
+R9 and took 90 s with 4 threads, most of it for the hand-off that it renews
+first. Each session reads only what chip integration receives: the level's hand-off
+netlist, SPEF and resolved SDC, the kit's Liberty and, at the top, the
+partition's hand-off view of the corner (``bwm_quadrant_slow.lib`` at SS
+aged, ``bwm_quadrant_ff_fresh.lib`` at FF fresh). At FF fresh the SDC's
+late cell derates are set to the fresh 1.05 (1.10 on the SRAMs). The
+sign-off figures are R9's, from ``build/signoff/LEVEL/report.json`` of the
+same build, whose DEF sums equal the hand-off's DEF files. Sign-off's SS
+corner is the aged slow role and its FF corner the fresh fast role. A
+difference is the hand-off's figure less sign-off's, so a negative one is
+pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Corner
+     - Setup, hand-off / sign-off (ps)
+     - Setup difference (ps)
+     - Hold, hand-off / sign-off (ps)
+     - Hold difference (ps)
+   * - partition, func
+     - SS aged
+     - +4.2 / +11.7
+     - -7.5
+     - +24.0 / +24.0
+     - 0.0
+   * - partition, func
+     - FF fresh
+     - +195.4 / +194.4
+     - +1.0
+     - +8.1 / +9.4
+     - -1.3
+   * - partition, shift
+     - SS aged
+     - +9,095.2 / +9,102.7
+     - -7.5
+     - +24.0 / +24.0
+     - 0.0
+   * - partition, shift
+     - FF fresh
+     - +9,286.4 / +9,285.4
+     - +1.0
+     - +8.1 / +9.4
+     - -1.3
+   * - top, func
+     - SS aged
+     - +13.4 / +14.3
+     - -0.9
+     - +26.6 / +26.5
+     - +0.1
+   * - top, func
+     - FF fresh
+     - +240.4 / +240.2
+     - +0.2
+     - +10.9 / +10.7
+     - +0.2
+   * - top, shift
+     - SS aged
+     - +435.0 / +445.9
+     - -10.9
+     - +26.6 / +26.5
+     - +0.1
+   * - top, shift
+     - FF fresh
+     - +683.7 / +686.1
+     - -2.4
+     - +10.9 / +10.7
+     - +0.2
+
+At the top the views find sign-off's worst paths, the lane input
+``ing_desc[1172]`` into ``u_quadrant3`` for setup and
+``u_recompute/group_d[16]`` into ``group_d[15]`` for hold, and agree within
+1 ps in func. Shift setup at the top is bound by the ``link_up`` bound of
+the synchronizers, whose long wire reads 10.9 ps slower. The partition's
+views read setup 7.5 ps low at SS aged on another path, from the slot valid
+register into ``u_lane0/s1_desc[95]``, where sign-off's worst is the lane
+input ``ing_desc[20]``. Their worst FF hold in the router's timer is the
+lane input ``ing_desc[338]`` at +8.1 ps, which OpenSTA reads at +15.5 ps on
+the same views (below).
+
+Via resistance
+--------------
+
+The flow's extraction, and with it the hand-off's SPEF, gives each via the
+platform's resistance. The platform's ``setRC.tcl`` sets V1 to V3 to
+17.2 ohm a cut, V4 and V5 to 11.8, V6 and V7 to 8.2 and V8 to 6.3. The
+sign-off command sets the same values on the cut layers before its
+extraction, and V9 to 6.3 (its parasitics script under
+``build/signoff/LEVEL/parasitics``). Every layout stage sources
+``setRC.tcl`` after its Liberty, which writes the values into the cut layers
+of the database, and the router's extraction takes each via's resistance
+from its cut layer (tools/README.rst). No signal net uses a cut above V6.
+The hand-off now checks each level's database against the platform
+(``scripts/handoff_vias.tcl``, ``logs/LEVEL/vias.log``), and both release
+databases pass. The partition's ``slow``, ``typical`` and ``fast`` views,
+which the hand-off copies unchanged, were written on an extraction equal to
+``final.spef`` (sums of resistance and capacitance equal), so they rest on
+the same vias.
+
+Scratch sessions of the router read each hand-off database and extracted it
+again with the rules of the flow. As the database stands, the result had
+the nets of ``final.spef`` with the same resistance and capacitance, to
+within 4 ohm in 21 Mohm summed over the nets. With every cut layer at
+1 mohm, the sum of resistance fell to 45% at the partition and 55% at the
+top. Net ``_000001_`` of the partition, from a scan flop's output to an
+inverter and a buffer, shows the vias:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - Resistors
+     - Resistance (ohm)
+     - Capacitance (fF)
+   * - hand-off SPEF, vias at the platform's values
+     - 11
+     - 384.2
+     - 1.31
+   * - same database, cut layers at 1 mohm
+     - 6
+     - 176.8
+     - 1.31
+   * - same database, cut layers at 0 (the router estimates)
+     - 16
+     - 511.2
+     - 1.31
+   * - sign-off's SPEF of R9
+     - 11
+     - 391.7
+     - 1.18
+
+Summed over the nets that both SPEF files hold, sign-off's extraction has
+2.0% more resistance than the hand-off's at the partition (21.51 against
+21.09 Mohm) and 1.6% at the top, and 8.7% less capacitance at the
+partition (75.3 against 82.4 pF) and 8.0% less at the top (80.4 against
+87.4 pF).
+
+Where the difference comes from
+-------------------------------
+
+``scripts/handoff_timing.tcl`` was run again, unchanged, on scratch copies
+of the hand-off with only the SPEF replaced: once by the extraction with
+cut layers at 1 mohm, and once by sign-off's own SPEF
+(``parasitics/SS.spef``, which serves all its corners). The top keeps the
+partition's hand-off views in each. OpenSTA's ``sta`` also ran the script,
+with 4 threads and 34 to 59 s a session, on the hand-off itself and on the
+copy with sign-off's SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, func, setup / hold (ps)
+     - Router, hand-off SPEF
+     - Router, vias at 1 mohm
+     - Router, sign-off's SPEF
+     - OpenSTA, hand-off SPEF
+     - OpenSTA, sign-off's SPEF
+     - Sign-off, R9
+   * - partition, SS aged
+     - +4.2 / +24.0
+     - +5.0 / +25.0
+     - +13.0 / +24.0
+     - +4.9 / +24.0
+     - +13.0 / +24.0
+     - +11.7 / +24.0
+   * - partition, FF fresh
+     - +195.4 / +8.1
+     - +201.5 / +9.9
+     - +196.4 / +3.1
+     - +195.6 / +9.7
+     - +196.7 / +9.4
+     - +194.4 / +9.4
+   * - top, SS aged
+     - +13.4 / +26.6
+     - +19.2 / +27.0
+     - +13.5 / +26.6
+     - +13.4 / +26.6
+     - +13.6 / +26.5
+     - +14.3 / +26.5
+   * - top, FF fresh
+     - +240.4 / +10.9
+     - +246.2 / +11.1
+     - +239.2 / +10.7
+     - +240.5 / +10.9
+     - +239.2 / +10.7
+     - +240.2 / +10.7
+
+In shift at SS aged OpenSTA read +9,095.9 / +24.0 ps at the partition and
++434.8 / +26.6 ps at the top on the hand-off, and the router +446.3 ps of
+setup at the top on sign-off's SPEF.
+
+The vias cost the top's worst setup path 5.8 ps and the partition's 0.8 ps,
+and without them the top would read 4.9 ps above sign-off. On sign-off's
+SPEF, OpenSTA reads hold exactly as sign-off does, and setup within 1.3 ps
+at SS aged and 2.3 ps at FF fresh. That rest lies on port paths, whose
+budgets the hand-off's SDC holds as resolved at SS aged on the hand-off's
+extraction, while sign-off resolves them in its own session. The partition's setup gap of 7.5 ps is thus the
+extraction, 8.8 ps between the two SPEF files in the router's timer and
+8.1 ps in OpenSTA, where the capacitance is the larger difference. The
+layouts were repaired against the same extraction, so the flow and the
+views are pessimistic there. The comment in the top's ECO stage that sets
+its 25 ps setup margin gives vias without resistance as the cause of an
+11 ps gap on an earlier layout. That cause does not hold for the release
+layouts' extraction, and the margin is left as it is, since a change there
+rebuilds the layouts.
+
+The partition's FF hold in the router's timer, -1.3 ps against sign-off,
+belongs to that timer and not to the views: on the lane input
+``ing_desc[338]``, whose budget counts from a reference register, it reads
++8.1 ps where OpenSTA reads +15.5 ps, and on sign-off's SPEF +3.1 ps, its
+capture clock arriving 3.4 ps later there. OpenSTA gives the views +9.7 ps
+on sign-off's worst FF hold path.
+
+Checks of the hand-off's timing
+-------------------------------
+
+The case ``tests/cases/handoff_vias_unset.tcl`` sets V2 of the partition's
+database to 0 in the check's session. The check printed ``FAIL
+handoff_via_ohms_bwm_quadrant_V2`` and exited 1. The case
+``tests/cases/handoff_timing_nets_left_out.tcl`` leaves every 50th net
+(1,542 of 77,144) out of a copy of the partition's SPEF. The session at SS
+aged in func printed ``handoff_unannotated_nets_bwm_quadrant_func_ss_aged
+1542`` and exited 1. ``tests/cases/handoff_compare_other_layout.sh`` gives
+the comparison a partition report whose DEF sum was replaced, which it
+refused with exit 1, and the case passed. A missing hand-off or timing
+folder, an unknown corner and an unset ``FLOW_HOME`` end in exit 2.
+
+The hand-off's own Liberty models of the top were not timed against these
+figures, and neither was the TT corner.
 
 The sections below record the first hand-off, on R7.
 
@@ -334,8 +569,8 @@ no manifest written, and the case passed.
 Not checked
 -----------
 
-* The sign-off command's own extraction and its TT corner: the figures
-  above are on the flow's ``final.spef``.
+* The TT corner. The figures of the first hand-off above are on the
+  flow's ``final.spef`` alone.
 * The hand-off's Liberty models against flat timing, its LEF abstract
   against the layout, and the GDS by DRC or LVS.
 * Crosstalk, since couplings are read as grounded capacitance.
