@@ -24,18 +24,18 @@ define handoff_rules
 .PHONY: handoff-$(1)
 handoff-$(1): $(foreach block,$(HARDENED_$(1)),handoff-$(block))
 	for file in eco.odb eco.v final.def final.spef final.gds $(call handoff_copies,$(1)); do \
-		test -s $(BUILD)/$(1)/$$$$file || { echo "missing $(BUILD)/$(1)/$$$$file"; exit 2; }; \
+		test -s $(RESULT_$(1))/$$$$file || { echo "missing $(RESULT_$(1))/$$$$file"; exit 2; }; \
 	done
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1) $(HANDOFF)/work/$(1)
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1) $(HANDOFF)/work/$(1)/clock_inputs/$(1)
 
 # copies of the final results
-	cp -p $(BUILD)/$(1)/eco.odb $(HANDOFF)/$(1)/$(1).odb
-	cp -p $(BUILD)/$(1)/eco.v $(HANDOFF)/$(1)/$(1).v
-	cp -p $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(1).def
-	cp -p $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp -p $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	$(foreach file,$(call handoff_copies,$(1)),cp -p $(BUILD)/$(1)/$(file) $(HANDOFF)/$(1)/ &&) true
+	cp -p $(RESULT_$(1))/eco.odb $(HANDOFF)/$(1)/$(1).odb
+	cp -p $(RESULT_$(1))/eco.v $(HANDOFF)/$(1)/$(1).v
+	cp -p $(RESULT_$(1))/final.def $(HANDOFF)/$(1)/$(1).def
+	cp -p $(RESULT_$(1))/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp -p $(RESULT_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
+	$(foreach file,$(call handoff_copies,$(1)),cp -p $(RESULT_$(1))/$(file) $(HANDOFF)/$(1)/ &&) true
 
 # via resistance of the database that the SPEF was extracted from
 	HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF) \
