@@ -394,8 +394,9 @@ These work during a core reset.
    * - 0x00000
      - ``ID``
      - RO
-     - 0x4C420100
-     - identification
+     - 0x4C420101
+     - identification: bits 31:16 0x4C42, bits 15:8 major and 7:0 minor
+       version (release 1.1)
    * - 0x00004
      - ``SCRATCH``
      - RW
@@ -407,12 +408,14 @@ These work during a core reset.
      - 0
      - bit 0 bucket cap or rate parity, 1 lane table parity, 2 broadcast
        parity, 3 capacity vector parity, 4 group rate parity, 5 pass done,
-       6 link status change
+       6 sublink change, 7 sublink loss (see `Sublinks, interrupt and error
+       outputs`_); every bit is cleared by writing 1 to it and by an AXI
+       reset
    * - 0x0000C
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - ``irq`` = OR of (``IRQ_STATUS`` AND ``IRQ_ENABLE``)
+     - bits 7:0, ``irq`` = OR of (``IRQ_STATUS`` AND ``IRQ_ENABLE``)
    * - 0x00010
      - ``TICK_DIV``
      - RW
@@ -561,6 +564,10 @@ Accesses that meet on one resource
 * Debits of up to four lanes and the refill of one throttle counter in one
   cycle: all are applied.
 * ``PORT_WEIGHT`` write against a send of that port: the port is sent again.
+* A sublink change or loss and a write of 1 to its ``IRQ_STATUS`` bit (6
+  or 7) that act at the same edge: the event wins, and the bit is set after
+  that edge. An event that arrives at an earlier edge is cleared by the
+  write.
 
 Errors
 ------
@@ -604,7 +611,26 @@ Sublinks, interrupt and error outputs
      - 2
      - core domain, two-rail error indication
 
-A change of any synchronized ``link_up`` bit sets ``IRQ_STATUS`` bit 6.
+A change of any synchronized ``link_up`` bit sets ``IRQ_STATUS`` bit 6
+(sublink change). A change from 1 to 0 (sublink loss) also sets bit 7, in
+the same cycle as bit 6. A loss therefore sets both bits and a recovery sets
+bit 6 alone, and a loss and a recovery of different sublinks in one cycle set
+both. Bit 7 lets software tell a loss, after which the block scales the
+port's throttle rate and weight down to the sublinks left, from a recovery,
+and ``LINK_STATUS`` gives the sublinks. Bit 7 reaches ``irq`` through
+``IRQ_ENABLE`` bit 7.
+
+Bits 6 and 7 follow the same rules at a reset:
+
+* A core reset leaves both bits as they are. A change of ``link_up`` during
+  a core reset sets neither bit, and after the reset the bits report changes
+  from the synchronized values at its end. A sublink whose value is the same
+  after a core reset as before it therefore sets neither bit, and a change
+  during the reset shows only in ``LINK_STATUS`` and in the live counts.
+* An AXI reset clears both bits, and a change of ``link_up`` during an AXI
+  reset sets neither bit.
+* Whether a change within a few cycles of the assertion or the release of
+  either reset sets the bits is not specified.
 
 AXI4-Lite port
 --------------

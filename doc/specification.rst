@@ -389,7 +389,8 @@ Link status
 
 The 256 synchronized ``link_up`` bits give each port a live count L from 0 to
 4. A change of a port's count marks that port dirty. A change of any bit sets
-the link status interrupt.
+the sublink change interrupt, and a change from 1 to 0 also sets the sublink
+loss interrupt.
 
 Recompute pass
 ~~~~~~~~~~~~~~
@@ -695,3 +696,20 @@ lanes). The throttle bound stays within 19 bits for every accepted value. The
 first synthesis gave 67,668 cells a partition at 4 lanes, and later timing
 work brought it to 54,904 (run P2), so ``LANES`` is 4, the largest accepted
 value.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the sublink loss interrupt, ``IRQ_STATUS`` bit 7 with its
+enable in ``IRQ_ENABLE`` bit 7, and ``ID`` gives version 1.1. In release 1.0
+every change of a sublink set bit 6 alone, so software had to compare
+``LINK_STATUS`` with a copy of its own to tell a loss, after which the block
+scales the port's throttle rate and weight down, from a recovery. Bit 7 is
+set when a synchronized ``link_up`` bit falls, and bit 6 keeps its meaning.
+The Interface gives the rules of both bits.
+
+The change is made as an ECO on the routed 1.0 top. The RTL of release 1.1
+is that of release 1.0 with ``eco/sublink_loss_rtl.patch`` applied, which
+changes top-level modules only. The partition ``bwm_quadrant``, its layout
+and its views stay those of release 1.0, and no port, clock, memory or
+partition boundary changes.
