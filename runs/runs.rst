@@ -356,3 +356,4 @@ Records
    signoff
    timing_reports
    ci
+   sublink_loss_bench
