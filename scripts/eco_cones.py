@@ -145,6 +145,7 @@ for name, (master, connections) in old_instances.items():
 
 new_registers = {words[0] for words in changes if words[1] == "new"}
 masters = {}
+reused = set()
 cells = []
 cell_index = {}
 resolved = {}
@@ -201,6 +202,7 @@ def resolve(net):
             key = (function(master), input_key(master, old_nets))
             if len(old_nets) == len(inputs) and key in old_gates:
                 result = ("net", old_gates[key])
+                reused.add(instance)
             else:
                 cell_index[instance] = len(cells)
                 cells.append((instance, inputs))
@@ -249,8 +251,8 @@ with open(out_path, "w") as out:
         out.write("    {{%s} %s %s {%s} %s}\n" % (register, words[1], master, sibling, tcl_reference(found)))
     out.write("}\n")
 
-reused = sum(1 for found in resolved.values() if found[0] == "net" and True)
-print("eco_cones: %d cells in the cones of %d registers" % (len(cells), len(changes)))
+print("eco_cones: %d cells in the cones of %d registers, %d gates of the cones taken from the layout"
+      % (len(cells), len(changes), len(reused)))
 counts = collections.Counter(masters.get(instance, new_instances[instance][0]) for instance, inputs in cells)
 for master, count in sorted(counts.items()):
     print("eco_cones:   %-28s %d" % (master, count))
