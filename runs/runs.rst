@@ -332,6 +332,16 @@ written by ``make picture-LEVEL`` from the placed layouts of run P2.
      - 0
      - 72,648 / 58,156 placed cells
      - 10,301 / 8,153
+   * - E1 (8e91ba9, eco_try3)
+     - top
+     - release 1.1 ECO on R9's routed top, sign-off checks but DRC, LVS, IR, power and function
+     - +9.4 (flow +18.8)
+     - 0
+     - +10.7 (flow +10.9)
+     - incremental, 836 nets routed again
+     - 0
+     - 235 cells added, 11 removed, none moved or resized
+     - 8,182
 
 Synthesis slack (S1) is by ideal clocks and fan-out wires before any
 repair. The placed instance counts include taps, scan flops, repair buffers
@@ -357,3 +367,4 @@ Records
    timing_reports
    ci
    sublink_loss_bench
+   sublink_loss_eco
