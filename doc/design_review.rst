@@ -196,3 +196,31 @@ Second review
        every port dirty, and a software access whose word was discarded
        completes with SLVERR.
      - ``+test=parity`` (port update and software access words)
+
+Release 1.1
+-----------
+
+The sublink loss interrupt was worked through the same way before its ECO,
+against the Interface and the 1.0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - low
+     - A sublink falls during a core reset and stays down. The previous
+       copy of the synchronized bits takes no reset and follows them, so
+       after the release neither bit 6 nor bit 7 is set, and software that
+       waits for bit 7 keeps the port's old state in its own tables.
+     - No RTL change: bit 7 keeps bit 6's rule, which 1.0 software already
+       relies on. The Interface states that no event is reported for a
+       change inside a core reset, and the integration notes tell software
+       to read ``LINK_STATUS`` after every core reset.
+     - ``+test=sublink_loss`` (a loss during a core reset sets no bit) in
+       the 1.1 bench

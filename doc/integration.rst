@@ -354,7 +354,15 @@ configured it:
 6. write the bucket entry (balance, cap, rate) of every flow in use in every
    lane through ``QACC_ADDR``, ``QACC_WDATA_LO``, ``QACC_WDATA_HI`` and
    ``QACC_CMD``;
-7. set ``IRQ_ENABLE``.
+7. read ``LINK_STATUS`` for the sublinks' state, since a change inside a
+   core reset sets neither ``IRQ_STATUS`` bit 6 nor bit 7;
+8. set ``IRQ_ENABLE``.
+
+From release 1.1 a sublink loss sets ``IRQ_STATUS`` bit 7 as well as bit 6,
+and a recovery sets bit 6 alone, so an interrupt handler can tell which way
+a sublink went without comparing ``LINK_STATUS`` with a copy of its own.
+Software that must run on both releases reads the ``ID`` register first
+(0x4C420100 for 1.0, 0x4C420101 for 1.1).
 
 After an AXI reset alone, only the AXI-domain registers (``IRQ_ENABLE``,
 ``TICK_DIV``, ``SCRATCH``) need to be written again.
