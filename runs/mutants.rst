@@ -352,3 +352,21 @@ aside mutant 19, as its rule for clock gate test pins says, and mutant 30
 (``~core_reset`` stuck at 1 in the memory initializer's active term), and
 the one survivor is mutant 6. The top's check took 2,538 s of the 42-minute
 run and the partition's 1,403 s.
+
+Release 1.1
+-----------
+
+The top's mutation check was run on release 1.1 (``make mutants-levin_bwm``
+at 87d374b, configuration ``signoff/levin_bwm_eco.toml``), on the patched RTL
+and the bench with ``+test=sublink_loss``, with the 32 GB swap file. It took
+1,674 s and gave 29 of 30 (96.7%, bar 85%) and 20 of 20 control mutants
+(bar 70%). It set aside mutants 20 and 30 by its rule and the one survivor
+is again mutant 6, the idle code word of the top's checks, which stays
+listed as above. No drawn mutant fell in the lines that the change adds.
+
+Four of five faults put by hand into copies of the 1.1 RTL were caught by
+``+test=sublink_loss`` (record "Sublink loss bench"). The fifth, the loss
+register not cleared during a core reset, was not caught. It can set bit 7
+in the first cycles after a reset, which the Interface does not exclude, as
+it leaves a change within a few cycles of either end of a reset open. It is
+listed as a weakness of the bench, not proved harmless.
