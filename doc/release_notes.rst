@@ -1,6 +1,65 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds the sublink loss interrupt. ``IRQ_STATUS`` bit 7 is set
+when a synchronized ``link_up`` bit falls, beside bit 6, which any change
+sets. ``IRQ_ENABLE`` bit 7 lets it into ``irq``, and ``ID`` reads 0x4C420101.
+Bit 7 follows bit 6's rules at resets and against a write of one (Interface,
+"Sublinks, interrupt and error outputs"). No port, clock, memory or
+partition changes.
+
+The change was made as a functional ECO on the routed top of release 1.0
+(record "Sublink loss ECO"). The RTL and testbench of 1.1 are those of 1.0
+with the two patches in ``eco/`` applied to a copy, so the 1.0 layout is
+still built from ``rtl/``. The ECO added 235 cells, removed 11 1.0 gates
+that drove nothing afterwards, moved or resized no 1.0 cell, and routed 836
+nets again. The partition ``bwm_quadrant`` is that of release 1.0, rebuilt
+byte for byte.
+
+Its figures come from the release run R10, one ``make signoff`` on a clean
+clone of commit 87fc97c with an empty build folder and an empty home
+folder, which took 76 minutes. The partition says SIGNOFF PASS (28
+checks). The top says SIGNOFF OPEN: 29 checks pass, ``frozen`` and
+``equiv`` among them, and the ``ir`` check stays open under its ``tool:``
+row with the cause of release 1.0 (9.02% of drop on VDD and 7.66% on
+VSS at the partitions' centres, against 1.30% and 1.44% by the project's
+own check). Every own check passed in the same run, the four-state runs of
+the 1.1 RTL included. The design is therefore not signed off.
+
+Changes since 1.0:
+
+* the sublink loss interrupt, as above, with ``+test=sublink_loss`` in the
+  1.1 bench;
+* the four-state run holds ``axi_aclk`` to the cycle that the Interface
+  gives (known from 4 ``clk`` cycles after the first release), runs the
+  other release order, a second core reset and a reset of twice the minimum
+  at both levels, and passes, so its pending row is gone;
+* ``make handoff-timing`` times each level from the hand-off's netlist,
+  SPEF and constraints alone against the sign-off figures, and the
+  manifest notes give the SPEF's via resistance;
+* the Interface and the integration notes say from which cycle a chip
+  simulation sees ``axi_aclk`` known and when ``axi_aresetn`` may be
+  released.
+
+Main figures of R10: setup +11.7 ps in the partition and +9.4 ps at the
+top at SS aged, hold +9.4 and +10.7 ps, 117.2 mW a partition and 498.4
+mW in all, 17,895 um² and 107,166 um² of die. The top's setup fell from
++14.3 ps because the port budgets' reference register moved with the two new
+registers on ``clk`` (record "Sublink loss ECO"). Mutants: partition 27 of
+30 and 17 of 20, top 29 of 30 and 20 of 20, with survivor 6 as in 1.0. Coverage at the top: 100% of lines and 98.84% of branches (425 of 430).
+
+Open items of 1.1:
+
+* ``levin_bwm:ir:drop/*``: the sign-off command's IR figure, as in 1.0.
+* Mutation survivors that the Interface leaves open: the partition's
+  mutant 16 and the top's mutant 6, as in 1.0.
+* A hand-made fault that the 1.1 bench does not catch (the loss register
+  not cleared during a core reset), within the cycles at either end of a
+  reset that the Interface leaves open (record "Mutation runs").
+
 Release 1.0
 -----------
 
@@ -86,6 +145,7 @@ Open items
 
 * ``levin_bwm:ir:drop/*``: the sign-off command's IR figure, as above.
 * ``four_state:levin_bwm``: the top's four-state reset run, as above.
+  Closed in release 1.1.
 * Mutation survivors that the Interface leaves open: the partition's lane
   table write edge (mutant 16) and the top's idle code word of the error
   rail (mutant 6). The other survivors have written proofs of equivalence

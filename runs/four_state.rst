@@ -348,6 +348,17 @@ description, a description of another top and a description that lists a
 missing RTL file each made the script exit 2. A description of a copy of
 the RTL under ``build/`` ran and passed as the top.
 
+Release 1.1
+-----------
+
+From release 1.1 ``make four-state`` runs the top on its 1.1 description
+(``designs/levin_bwm_eco.json``, the RTL with ``eco/sublink_loss_rtl.patch``
+applied). In the release run R10 (87fc97c) all seven cases passed with the
+figures of the table above: ``axi_aclk`` unknown in cycles 33 to 36 at
+power-up and in the second reset, 41 to 44 with ``axi_aresetn`` released
+first and 65 to 68 after a reset of twice the minimum, and no other
+control output unknown after the release edge.
+
 Not checked
 -----------
 

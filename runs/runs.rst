@@ -332,6 +332,16 @@ written by ``make picture-LEVEL`` from the placed layouts of run P2.
      - 0
      - 72,648 / 58,156 placed cells
      - 10,301 / 8,153
+   * - R10 (87fc97c, release 1.1 run)
+     - both
+     - make signoff from a clean clone: partition SIGNOFF PASS, top 1.1 SIGNOFF OPEN (ir tool row)
+     - +11.7 / +9.4
+     - 0
+     - +9.4 / +10.7
+     - partition and 1.0 top as R9; ECO incremental
+     - 0
+     - ECO of E1, byte for byte
+     - 10,301 / 8,182
    * - E1 (8e91ba9, eco_try3)
      - top
      - release 1.1 ECO on R9's routed top, sign-off checks but DRC, LVS, IR, power and function

@@ -17,7 +17,7 @@ bwm_quadrant,wire_length_um,436167
 levin_bwm,bench_lane_throughput_pct,100
 levin_bwm,bench_latency_cycles,8
 levin_bwm,bench_throttle_update_cycles,81
-levin_bwm,cell_area_um2,8152.7
+levin_bwm,cell_area_um2,8181.6
 levin_bwm,core_area_um2,106393
 levin_bwm,die_area_um2,107166
 levin_bwm,excepted_endpoints,1028
@@ -25,8 +25,8 @@ levin_bwm,exceptions,8
 levin_bwm,hold_slack_ns,0.010691
 levin_bwm,max_delays_ns,0.909
 levin_bwm,period_ns,0.909
-levin_bwm,power_mw,498.36
-levin_bwm,setup_slack_ns,0.014258
-levin_bwm,synth_cells,31719
-levin_bwm,timed_endpoints,46122
-levin_bwm,wire_length_um,512482
+levin_bwm,power_mw,498.38
+levin_bwm,setup_slack_ns,0.009384
+levin_bwm,synth_cells,31283
+levin_bwm,timed_endpoints,46138
+levin_bwm,wire_length_um,517277

@@ -396,3 +396,97 @@ At 8518e4d, whose differences from d778778 are records, documents, the
 renewed ``runs/signoff.csv`` and the reasons in ``signoff/pending``, ``make
 handoff`` in the same clone wrote the 48 files again in 66 s with no layout
 rebuilt.
+
+Release 1.1 run (R10)
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once on a clean clone of
+87fc97c with an empty build folder and an empty HOME, with a 32 GB swap
+file. It built both levels to GDS and the ECO of release 1.1 on the top,
+ran the partition's whole sign-off run beside the project's own checks,
+then the top's on ``signoff/levin_bwm_eco.toml``, and ended after 4,569 s
+(76 minutes) with every part at status 0. The partition's final DEF and
+the 1.0 top's are byte for byte those of R9, and the ECO's is that of the
+run record "Sublink loss ECO".
+
+Partition, ``-j 8``, 29 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 478 s
+    PASS  bench        11 of 11 items passed, 615 s
+    PASS  coverage     3 of 3 items passed, 771 s
+    PASS  drc          3 of 3 items passed, 1070 s
+    PASS  gatesim      16 of 16 items passed, 1072 s
+    PASS  ir           2 of 2 items passed, 1290 s
+    PASS  mutants      2 of 2 items passed, 1426 s
+    PASS  clocks       10 of 10 items passed, 1713 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS bwm_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, release 1.1, ``-j 8``, 41 minutes::
+
+    PASS  frozen       5 of 5 items passed, 181 s
+    PASS  equiv        6 of 6 items passed, 194 s
+    PASS  slack        36 of 36 items passed, 230 s
+    PASS  routing      6 of 6 items passed, 500 s
+    PASS  lvs          7 of 7 items passed, 652 s
+    PASS  gatesim      18 of 18 items passed, 1028 s
+    OPEN  ir           0 of 2 items passed, 1212 s
+            fail drop/VDD: 9.023 % (at most 2), 63.2 mV at u_quadrant0 (106.368, 445.341) [open: tool: ...]
+            fail drop/VSS: 7.6619 % (at most 2), 53.6 mV at u_quadrant3 (106.368, 58.635) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 2343 s
+    PASS  mutants      2 of 2 items passed, 2436 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF OPEN levin_bwm (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The lines left out above are passes. ``frozen`` finds no change of ports,
+pins or outline and no moved or removed 1.0 cell beyond the 11 that
+``[frozen] except`` lists, and the goals ``cells_moved`` and
+``cells_resized`` are 0. ``equiv`` proves all 9,593 next states equal to
+the synthesized 1.1 netlist. The ``ir`` tool row failed again with R9's
+figures at the same points, so it stays with its cause. ``--record``
+renewed the top's rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top 1.0 (R9)
+     - Top 1.1 (R10)
+   * - setup slack, func SS aged
+     - +11.7 ps
+     - +14.3 ps
+     - +9.4 ps
+   * - hold slack (worst corner)
+     - +9.4 ps (FF)
+     - +10.7 ps (FF)
+     - +10.7 ps (FF)
+   * - power
+     - 117.2 mW
+     - 498.4 mW
+     - 498.4 mW
+   * - cell area
+     - 10,301 um²
+     - 8,152.7 um²
+     - 8,181.6 um²
+   * - wire length
+     - 436,167 um
+     - 512,482 um
+     - 517,277 um
+   * - mutants, control
+     - 27 of 30, 17 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - coverage, lines and branches
+     - 100%, 99.28%
+     - 100%, 98.83%
+     - 100%, 98.84%
+
+The own checks in the same run all passed: the layout check (start
+utilization 61.99%, SLVT 7.5% and 4.9%, widest channel 10.24 um), the
+clock layers (95.6% and 97.3%), the scan shift of all 62 chains with no
+error, flat timing (+4.2 ps setup at SS aged, +9.7 ps hold at FF), the
+clock reports, ``make ir-top`` (1.304% VDD, 1.443% VSS) and the seven
+four-state runs.

@@ -12,71 +12,82 @@ on a clock divided by two.
 
 ![routed top level](runs/levin_bwm_route.png)
 
-The design is **not signed off**. One `make signoff` on a clean clone of
-commit d778778 (release run R9) gives SIGNOFF PASS for the partition and
-SIGNOFF OPEN for the top, whose 28 other checks pass and whose one open item
-is the sign-off command's IR figure. That check takes each partition's
-current at the middle of its supply rails and reads 9.02% of drop against
-2.0%; the project's own IR check of the same layout reads 1.30% (VDD) and
-1.44% (VSS), and the item stands in `signoff/pending` as a tool row
-([runs/ir_drop.rst](runs/ir_drop.rst)). In R9 the four-state reset run of
-the top missed, since `axi_aclk` runs with an unknown phase through the
-first reset and is unknown for 4 cycles after its release. The Interface
-allows these 4 cycles, and held to it the four-state runs of both levels
-pass in all seven reset cases at d0b1db2
-([runs/four_state.rst](runs/four_state.rst)). Every other own check passes.
+The design is **not signed off**. Release 1.1 is the current release: one
+`make signoff` on a clean clone of commit 87fc97c (release run R10) gives
+SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, whose other
+checks all pass and whose one open item is the sign-off command's IR
+figure. That check takes each partition's current at the middle of its
+supply rails and reads 9.02% of drop against 2.0%; the project's own IR
+check of the same layout reads 1.30% (VDD) and 1.44% (VSS), and the item
+stands in `signoff/pending` as a tool row
+([runs/ir_drop.rst](runs/ir_drop.rst)). Every own check passes, the
+four-state reset runs included ([runs/four_state.rst](runs/four_state.rst)).
 The runs are recorded in [runs/signoff.rst](runs/signoff.rst).
 
-RTL freeze: the RTL and SRAM models are frozen at commit c6dec99. Its one
-change after the first freeze (9e260a9) arms the throttle's counter check
-at the first reset, since from a random start it fired before reset had
-acted and stopped the top's gate-level runs; the partition's netlist is
-unchanged by it. The RTL was not changed for the four-state run. No clear
-can give a divider that keeps running a known phase before the first
-release, so the run allows `axi_aclk` the 4 unknown cycles that the
-Interface states, as the four-state record shows.
+RTL freeze: the RTL and SRAM models of release 1.0 are frozen at commit
+c6dec99, with one later change (9e260a9) that arms the throttle's counter
+check at the first reset. Release 1.1 changes the top's RTL only through the
+patch in `eco/`, which make applies to a copy, so `rtl/` still builds the
+1.0 layout from which the 1.1 top is made.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design, flow and constraints of commit d778778, with the
-records of the commits after it, which change no design, flow, constraint or
-testbench file. Its figures come from the release run R9, one `make signoff`
-on a clean clone of d778778 with an empty build folder. The partition says
-SIGNOFF PASS; the top says SIGNOFF OPEN, open only on the `ir` tool row, for
-which `make ir-top` stands in (1.90% VDD and 2.07% VSS from the bumps to a
-partition's cells, against 3%). The four-state run of the top was a listed
-miss in R9. The four-state testbench and run script were changed after the
-release (d0b1db2) to hold `axi_aclk` to the Interface and to add three
-reset cases, and all seven runs pass. `make handoff` after `make signoff`
-built every hand-off view from that checkout into `build/handoff/`
-([doc/release_notes.rst](doc/release_notes.rst)).
+Release 1.1 adds the sublink loss interrupt: `IRQ_STATUS` bit 7 is set when
+a synchronized `link_up` bit falls, `IRQ_ENABLE` bit 7 lets it into `irq`,
+and `ID` reads 0x4C420101. It was made as a functional ECO on the routed 1.0
+top, and the partition is the one of 1.0.
+
+- The RTL and testbench changes are `eco/sublink_loss_rtl.patch` and
+  `eco/sublink_loss_tb.patch`. `make eco-sources` applies them to a copy
+  under `build/eco/src`, which `designs/levin_bwm_eco.json` describes.
+- The stage `flow/levin_bwm/sublink_loss.tcl` starts from the top's routed
+  1.0 database and copies in the fan-in cones of the seven registers that
+  change, taken from the synthesized 1.1 netlist by `scripts/eco_cones.py`.
+  It added 235 cells (4 registers, 195 gates, 36 repair buffers and gates),
+  removed 11 1.0 gates that drove nothing afterwards, moved or resized no
+  1.0 cell, and routed 836 nets again
+  ([runs/sublink_loss_eco.rst](runs/sublink_loss_eco.rst)).
+- `signoff/levin_bwm_eco.toml` signs off the 1.1 top: the same limits as
+  1.0, `[frozen]` on the 1.0 layout (ports, placement, pins, outline, the 11
+  removed cells listed with their reason) and goals of its own (no 1.0 cell
+  moved or resized). `signoff/levin_bwm.toml` stays the configuration of
+  the 1.0 top.
+- Since 1.0, the four-state run also holds `axi_aclk` to the cycle that the
+  Interface gives and runs three more reset cases, and `make handoff-timing`
+  times the hand-off's views against sign-off.
+
+The release run R10 on a clean clone of 87fc97c with an empty build folder
+took 76 minutes. `make handoff` in the same clone wrote the views of
+both levels ([doc/release_notes.rst](doc/release_notes.rst)). Release 1.0
+(commit d778778, run R9) stays buildable from its own commit and tag v1.0.
 
 ## Targets and results
 
-Figures are from the release run R9 unless the run column says otherwise.
+Figures are from the release 1.1 run R10 unless the run column says otherwise. The partition's layout in R10 is that of R9, byte for byte, and the top's is R9's with the ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | partition +11.7 ps, top +14.3 ps (sign-off); flat across both levels +4.2 ps | R9 |
-| Hold at FF fresh and SS aged | >= 0 | partition +9.4 ps, top +10.7 ps (sign-off); flat +9.7 ps (FF), +24.0 ps (SS) | R9 |
+| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | partition +11.7 ps, top +9.4 ps (sign-off; +14.3 ps in 1.0, the port budgets' reference register moved, [runs/sublink_loss_eco.rst](runs/sublink_loss_eco.rst)); flat across both levels +4.2 ps | R10 |
+| Hold at FF fresh and SS aged | >= 0 | partition +9.4 ps, top +10.7 ps (sign-off); flat +9.7 ps (FF), +24.0 ps (SS) | R10 |
 | Lanes per partition | 2 to 4 | 4 | S1 |
-| Cells per partition / top | about 70,000 / 30,000 | 55,252 / 31,719 synthesized | R9 |
-| Outline | at most 18,000 um² partition, 108,000 um² top | 17,895 um² (192.7 x 92.9 um), 107,166 um² (212.7 x 503.8 um) | R9 goals |
-| Partition starting utilization | 62% | 61.99% at the floorplan (held to 62 +- 0.1 points); 69.0% placed | R9 layout check |
-| Latency, accept to verdict | at most 10 cycles | 8 cycles | R9 bench, both levels |
-| Lane throughput | 100% | 100% | R9 bench, both levels |
-| Throttle update after a sublink loss | at most 600 cycles | 81 cycles | R9 bench, both levels |
-| Max transition, aged | 150 ps data, 70 ps clock | electrical passes at both levels; largest register clock slew 52.4 ps (partition), 55.4 ps (top) | R9, clock reports |
-| Clock skew, insertion delay at SS | reported | partition 35.5 ps, 259.7 ps; top 45.5 ps, 457.6 ps on `clk` | R9 clock reports |
-| Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 97.3% | R9 clock layers |
-| Static IR drop | 1.0% partition, 2.0% top, 3% end to end | partition 0.594% VDD, 0.627% VSS (sign-off); top 1.30% VDD, 1.44% VSS (`make ir-top`), sign-off 9.02% (tool row, pending) | R9 |
-| SLVT share | at most 35% of cells | partition 7.5%, top 4.9% of placed cells | R9 layout check |
-| Top channels | at most 12 um | 10.24 um widest | R9 layout check |
-| Scan chains | at most 1,000 flops | 13 a partition (longest 982), 10 of the top's own (longest 933), 62 at the top in all; every chain flushed with no error | R9 scan shift |
-| Four-state reset runs | no control output unknown from the release edge, `axi_aclk` from 4 cycles after the first one (Interface) | pass at both levels at power-up, with a second core reset and with a reset of twice the minimum, and at the top with `axi_aresetn` released first; `axi_aclk` unknown in the 4 cycles after the first release (33 to 36 at power-up), partition none | four-state runs at d0b1db2 |
-| Coverage | 90% lines and branches | partition 100% / 99.28%, top 100% / 98.83% | R9 |
-| Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 29 / 20 | R9 |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R9 |
+| Cells per partition / top | about 70,000 / 30,000 | 55,252 / 31,719 synthesized (1.0); 31,283 in the top's 1.1 reference netlist | R9, R10 |
+| Outline | at most 18,000 um² partition, 108,000 um² top | 17,895 um² (192.7 x 92.9 um), 107,166 um² (212.7 x 503.8 um) | R10 goals |
+| Partition starting utilization | 62% | 61.99% at the floorplan (held to 62 +- 0.1 points); 69.0% placed | R10 layout check |
+| Latency, accept to verdict | at most 10 cycles | 8 cycles | R10 bench, both levels |
+| Lane throughput | 100% | 100% | R10 bench, both levels |
+| Throttle update after a sublink loss | at most 600 cycles | 81 cycles | R10 bench, both levels |
+| Max transition, aged | 150 ps data, 70 ps clock | electrical passes at both levels; largest register clock slew 52.4 ps (partition), 55.5 ps (top) | R10, clock reports |
+| Clock skew, insertion delay at SS | reported | partition 35.5 ps, 259.7 ps; top 45.5 ps, 459.0 ps on `clk` | R10 clock reports |
+| Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 97.3% | R10 clock layers |
+| Static IR drop | 1.0% partition, 2.0% top, 3% end to end | partition 0.594% VDD, 0.627% VSS (sign-off); top 1.30% VDD, 1.44% VSS (`make ir-top`), sign-off 9.02% (tool row, pending) | R10 |
+| SLVT share | at most 35% of cells | partition 7.5%, top 4.9% of placed cells (1.0 placement, to which the ECO adds 235 cells) | R10 layout check |
+| Top channels | at most 12 um | 10.24 um widest | R10 layout check |
+| Scan chains | at most 1,000 flops | 13 a partition (longest 982), 10 of the top's own (longest 935 with the ECO's 4 registers), 62 at the top in all; every chain flushed with no error | R10 scan shift |
+| Four-state reset runs | no control output unknown from the release edge, `axi_aclk` from 4 cycles after the first one (Interface) | pass at both levels at power-up, with a second core reset and with a reset of twice the minimum, and at the top with `axi_aresetn` released first; `axi_aclk` unknown in the 4 cycles after the first release (33 to 36 at power-up), partition none; the top on its 1.1 RTL | R10 own checks (d0b1db2 on 1.0) |
+| Coverage | 90% lines and branches | partition 100% / 99.28%, top 100% / 98.84% (1.1 bench) | R10 |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 29 / 20 (1.1) | R10 |
+| ECO on the released top | no 1.0 cell moved or resized, `frozen` and `equiv` pass | 235 cells added, 11 removed, 0 moved, 0 resized, 836 nets routed again; `frozen` and `equiv` pass | R10 |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R10 |
 | CI time | aim 30 minutes | 26 min 38 s on the rehearsal at 5bb3a0d (90 min at 60ec200) | [runs/ci.rst](runs/ci.rst) |
 
 Flow figures rest on the typical-only SRAM views and are estimates there.
@@ -95,8 +106,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs two lanes side
 by side ([runs/ci.rst](runs/ci.rst)). One runs the sign-off command's lock,
 design, testbench and coverage checks at both levels, the four-state reset
 run and the top's mutation check. The other runs the flow at full size
-through detailed routing, ECO and GDS at both levels; the sign-off command's
-early check on each placed layout; the layout check of the floorplan and
+through detailed routing, ECO and GDS at both levels and the release 1.1
+ECO on the top; the sign-off command's early check on each placed layout; the layout check of the floorplan and
 scan targets and the clock-layer report; an equivalence proof of each final
 netlist against its RTL; the sign-off command's layout and timing checks on
 each routed level (`make routed`); the scan shift through every chain; flat
@@ -105,15 +116,20 @@ IR drop (`make ir-top`); and the partition's mutation check. An own check
 whose miss is listed in `signoff/pending` passes CI with a note; any other
 failure fails it.
 
-`make signoff` rebuilds both levels to GDS and runs the sign-off command
-whole on the partition, beside it the project's own checks, and then on the
-top (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). It took 72
-minutes in R9. The top's mutation check runs an analysis and a proof of
+Every top-level check judges release 1.1 (`signoff/levin_bwm_eco.toml`
+and the ECO's results in `build/levin_bwm_eco/`).
+
+`make signoff` rebuilds both levels to GDS, the ECO included, and runs the
+sign-off command whole on the partition, beside it the project's own
+checks, and then on the top (`SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`). It took 76 minutes in R10. The top's mutation check runs an analysis and a proof of
 about 23 GB each side by side, so a machine of 48 GB needs about 32 GB of
 swap, or the system ends the analysis.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` (and `floorplan`,
-`pdn`, `cts`, `route`, `eco`, `gds`), `make abstract-bwm_quadrant`,
+`pdn`, `cts`, `route`, `eco`, `gds`), `make eco-sources`, `make
+synth-levin_bwm_eco`, `make eco-levin_bwm` and `make gds-levin_bwm_eco`
+(release 1.1), `make abstract-bwm_quadrant`,
 `make pictures`, `make handoff` (the views for chip integration, with a
 manifest, in `build/handoff/`), `make timing-reports` (setup and hold of
 each level, mode and corner on those views, in `build/timing_reports/`) and
@@ -137,7 +153,7 @@ Tcl and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under
 * [doc/design_review.rst](doc/design_review.rst): review findings and their
   tests
 * [doc/integration.rst](doc/integration.rst): notes for chip integration
-* [doc/release_notes.rst](doc/release_notes.rst): release 1.0
+* [doc/release_notes.rst](doc/release_notes.rst): releases 1.1 and 1.0
 * [tb/README.rst](tb/README.rst): the testbench and its runs
 * [runs/runs.rst](runs/runs.rst): runs and their records
 
