@@ -10,7 +10,7 @@ with an arbitration priority. The top level `levin_bwm` holds the status of
 the broadcast of port entries to the quadrants and a 32-bit AXI4-Lite port
 on a clock divided by two.
 
-![routed top level](runs/levin_bwm_route.png)
+![routed top level of release 1.1, written by make picture-levin_bwm_eco](runs/levin_bwm_route.png)
 
 The design is **not signed off**. Release 1.1 is the current release: one
 `make signoff` on a clean clone of commit 87fc97c (release run R10) gives
