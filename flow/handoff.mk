@@ -129,5 +129,5 @@ handoff-timing: handoff
 		if [ $$code -gt $$status ]; then status=$$code; fi; \
 	done; done; done; \
 	exit $$status
-	tclsh scripts/handoff_compare.tcl $(HANDOFF) $(SIGNOFF_OUT) $(HANDOFF_TIMING)
+	tclsh scripts/handoff_compare.tcl $(HANDOFF) $(SIGNOFF_OUT) $(HANDOFF_TIMING) $(foreach level,$(LEVELS),$(level)=$(RESULT_$(level))/final.def)
 	column -t $(HANDOFF_TIMING)/against_signoff.tsv

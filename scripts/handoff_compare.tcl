@@ -1,6 +1,13 @@
 package require json
 
 lassign $argv handoff signoff timing
+# LEVEL=DEF names the layout that each level's sign-off run judged, where
+# it is not LEVEL/final.def (the top of release 1.1)
+set layouts {}
+foreach pair [lrange $argv 3 end] {
+    lassign [split $pair =] level path
+    dict set layouts $level $path
+}
 foreach path [list $handoff $signoff $timing] {
     if {![file isdirectory $path]} {
         puts "ERROR missing $path"
@@ -45,9 +52,13 @@ foreach level_dir [lsort [glob -nocomplain -types d -directory $timing *]] {
     close $channel
 
     # Sign-off must have timed the layout whose DEF the hand-off holds.
-    set keys [lsearch -all -inline -glob [dict keys [dict get $report inputs]] */$level/final.def]
+    if {[dict exists $layouts $level]} {
+        set keys [lsearch -all -inline -exact [dict keys [dict get $report inputs]] [dict get $layouts $level]]
+    } else {
+        set keys [lsearch -all -inline -glob [dict keys [dict get $report inputs]] */$level/final.def]
+    }
     if {[llength $keys] != 1} {
-        puts "ERROR $report_path names no single $level/final.def among its inputs"
+        puts "ERROR $report_path names no single layout of $level among its inputs"
         exit 2
     }
     if {[dict get $report inputs [lindex $keys 0]] ne [sha256 $def]} {
