@@ -2,7 +2,7 @@ Integration
 ===========
 
 ``levin_bwm`` is a hard macro of 213 x 504 um on ASAP7 (107,166 um² in the
-release run R9). It holds four hardened copies of the partition
+release runs R9 and R10). It holds four hardened copies of the partition
 ``bwm_quadrant`` and the top band between them. It takes one core clock
 and two resets, forwards the AXI4-Lite clock that it derives from the core
 clock, and receives 256 asynchronous sublink status bits. Signals use M1 to
@@ -11,11 +11,14 @@ ports and registers are given in the Interface and the design in the
 Specification. This document gives what the chip must provide and what was
 verified.
 
-The block is not signed off. Release 1.0 (release notes) rests on one
-``make signoff`` on a clean clone of d778778, the release run R9. The
-partition ends SIGNOFF PASS, and the top ends SIGNOFF OPEN with one open
-item, the IR drop figure of the sign-off command, which is described under
-`Open items`_.
+The block is not signed off. Release 1.1 (release notes) rests on one
+``make signoff`` on a clean clone of 87fc97c, the release run R10, and
+release 1.0 on R9 (d778778). Release 1.1 is the 1.0 layout with the
+sublink loss interrupt added to the top by ECO, so every pin, the outline,
+the grid and the partition are those of 1.0. In both runs the partition
+ends SIGNOFF PASS, and the top ends SIGNOFF OPEN with one open item, the IR
+drop figure of the sign-off command, which is described under `Open
+items`_. Figures of R10 that differ from R9 are given beside them below.
 
 The final layouts of R9 are byte for byte those of R8b, which differ from
 R7 only in the partition's timing views and the top's ECO (record "Sixth
@@ -219,9 +222,9 @@ its verdict 8 cycles later (sign-off testbench of both levels in R9).
      - Setup
      - Hold
    * - sign-off ``slack``, top with the partitions as views
-     - R9, d778778
-     - +14.3 ps
-     - +10.7 ps
+     - R10, 87fc97c (release 1.1); R9 (1.0)
+     - +9.4 ps; +14.3 ps
+     - +10.7 ps; +10.7 ps
    * - timing report of the hand-off, ``axi_aclk`` path group at SS aged
      - release layouts, a784b02
      - +146.1 ps
@@ -488,6 +491,17 @@ Verification
    * - whole sign-off, top
      - R9, d778778
      - SIGNOFF OPEN, 28 passed, ``ir`` open
+   * - whole sign-off, partition and the 1.1 top
+     - R10, 87fc97c
+     - SIGNOFF PASS, 28 checks; SIGNOFF OPEN, 29 passed with ``frozen`` and
+       ``equiv``, ``ir`` open
+   * - hand-off views of 1.1 from netlist, SPEF and SDC
+     - R10 layouts, ``make handoff-timing`` at c0cdfd1
+     - setup and hold met; top -0.8 ps of setup at SS aged and +5.5 ps at
+       FF fresh against sign-off, hold within 0.2 ps
+   * - equivalence of the 1.1 netlists to their RTL, project's proof
+     - R10 netlists, ``make equivalence`` in the release clone after the run
+     - both proved equal
    * - timing reports of the hand-off, each level, mode and corner
      - release layouts, a784b02
      - setup and hold met
@@ -527,7 +541,8 @@ Verification
        Interface allows
    * - testbench coverage, lines and branches
      - R9
-     - partition 100% and 99.28%, top 100% and 98.83%
+     - partition 100% and 99.28%, top 100% and 98.83% (1.0), 100% and
+       98.84% (1.1, R10)
    * - sign-off DRC deck
      - R9, d778778
      - passes at both levels (on R7 the top's run covered 225 of the

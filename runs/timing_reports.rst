@@ -557,6 +557,54 @@ hand-off's copies, and repeat the figures of R7.
 
 The clock report has no SS fresh corner.
 
+Release 1.1
+-----------
+
+``make handoff timing-reports`` and then ``make handoff-timing`` ran in the
+clone of the release run R10 after that run (the second at c0cdfd1, whose
+comparison step takes the top's layout from the ECO's result folder; the
+first attempt at 87fc97c refused to compare, because that run's inputs also
+hold the 1.0 DEF as the frozen start). The hand-off holds 51 files. The
+partition's figures are those of R9 above, as its layout is. The top's on
+the 1.1 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, mode and corner
+     - Setup, hand-off / sign-off (ps)
+     - Difference
+     - Hold, hand-off / sign-off (ps)
+     - Difference
+   * - func, SS aged
+     - +8.6 / +9.4
+     - -0.8
+     - +26.6 / +26.5
+     - +0.1
+   * - func, FF fresh
+     - +244.3 / +238.8
+     - +5.5
+     - +10.9 / +10.7
+     - +0.2
+   * - shift, SS aged
+     - +432.2 / +442.9
+     - -10.7
+     - +26.6 / +26.5
+     - +0.1
+   * - shift, FF fresh
+     - +682.6 / +684.8
+     - -2.2
+     - +10.9 / +10.7
+     - +0.2
+
+At FF fresh in func the hand-off's views read 5.5 ps more setup than
+sign-off, on paths with over 238 ps to spare. The timing reports give the
+top +8.6 ps of setup and +26.6 ps of hold at SS aged, +46.8 and +26.6 ps
+at SS fresh and +241.4 and +10.9 ps at FF fresh in func, with no slew,
+capacitance or fanout violation. The tightest clock slew is still 67.9 ps
+against 70 ps, at the same root buffer of an accumulator's clock gate,
+which the ECO does not touch.
+
 Checks
 ------
 
