@@ -51,6 +51,13 @@ mW in all, 17,895 um² and 107,166 um² of die. The top's setup fell from
 registers on ``clk`` (record "Sublink loss ECO"). Mutants: partition 27 of
 30 and 17 of 20, top 29 of 30 and 20 of 20, with survivor 6 as in 1.0. Coverage at the top: 100% of lines and 98.84% of branches (425 of 430).
 
+``make handoff`` in the release clone after R10 wrote 51 files into
+``build/handoff/``, the 48 views of 1.0's list for the 1.1 top and the
+partition, with the via resistance logs and the manifest. The hand-off's
+views time the 1.1 top within 0.8 ps of sign-off's setup at SS aged and
+0.2 ps of its hold (record "Hand-off and timing reports", section "Release
+1.1"), and the project's proof gives both R10 netlists equal to their RTL.
+
 Open items of 1.1:
 
 * ``levin_bwm:ir:drop/*``: the sign-off command's IR figure, as in 1.0.

@@ -34,6 +34,16 @@ counted once however many instances it has. No exclusion is used.
      - 100% (1,058 of 1,058)
      - 98.83% (421 of 426)
      - 105 s
+   * - partition, R10
+     - 87fc97c
+     - 100% (409 of 409)
+     - 99.28% (138 of 139)
+     - 771 s in the whole run
+   * - top, release 1.1, R10
+     - 87fc97c (1.1 bench)
+     - 100% (1,067 of 1,067)
+     - 98.84% (425 of 430)
+     - 477 s in the whole run
 
 Both levels met the bar before the testbench changes of the mutation work,
 and the epoch run's saturated reciprocal at live count 3 has since taken one
