@@ -61,6 +61,19 @@ took 76 minutes. `make handoff` in the same clone wrote the views of
 both levels ([doc/release_notes.rst](doc/release_notes.rst)). Release 1.0
 (commit d778778, run R9) stays buildable from its own commit and tag v1.0.
 
+Closed at 1.1: the four-state miss of 1.0 and its pending row. Open at 1.1:
+
+- `levin_bwm:ir:drop/*`, the sign-off command's IR figure (tool row, same
+  cause as in 1.0, `make ir-top` stands in);
+- mutation survivors that the Interface leaves open, partition 16 and top 6
+  ([runs/mutants.rst](runs/mutants.rst));
+- one hand-made fault that the 1.1 bench misses (the loss register kept
+  through a core reset), inside the cycles at the end of a reset that the
+  Interface leaves open;
+- the top's sign-off setup is +9.4 ps, against +14.3 ps in 1.0, because the
+  port budgets' reference register moved with the two new registers on
+  `clk`; the path itself is unchanged.
+
 ## Targets and results
 
 Figures are from the release 1.1 run R10 unless the run column says otherwise. The partition's layout in R10 is that of R9, byte for byte, and the top's is R9's with the ECO.
