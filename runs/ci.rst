@@ -91,6 +91,38 @@ In that run the top's mutation check set mutants 19 and 30 aside by rule,
 and its proof of the one survivor (mutant 6) was ended by the system
 (exit -9), as in the first rehearsal; the check passed on its bars.
 
+Release 1.1
+-----------
+
+From release 1.1 the flow lane also builds the 1.1 sources, synthesizes
+them and runs the ECO on the top, and every top-level check of CI judges
+the 1.1 top. A rehearsal on a clean clone of 851a28d with an empty HOME and
+an empty build folder passed in 40 min 43 s (2,443 s). The 32 GB swap file
+of the release run was still on, and nothing else ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Targets and times (s)
+     - Lane total (s)
+   * - flow
+     - ``layout`` 361, ``early`` 322, ``checks`` 32, ``equivalence`` 44,
+       ``routed`` 789, ``scan-shift`` 9, ``flat-timing`` 29,
+       ``clock-reports`` 14, ``ir-top`` 8, ``mutants-bwm_quadrant`` 470
+     - 2,078
+   * - sources
+     - ``designs`` 1, ``function`` 179, ``four-state`` 5,
+       ``mutants-levin_bwm`` 2,258
+     - 2,443
+
+The top's mutation check is again the longest target. With swap its
+analysis finished and set mutants 20 and 30 aside, which took 1,089 s more
+than in the rehearsal at 5bb3a0d, where the system ended it. The early and
+routed checks of the top now judge the ECO's layouts (the placed database
+of the ECO and its routed result), which took 381 s more than those of the
+1.0 top. The run is over the 30-minute aim and within the 180-minute limit.
+
 Every check that the requirements ask of CI stays: the sign-off command's
 lock, design, bench and coverage checks and its mutation check at both
 levels, the flow through detailed routing at both levels with its early and

@@ -101,7 +101,7 @@ Figures are from the release 1.1 run R10 unless the run column says otherwise. T
 | Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 29 / 20 (1.1) | R10 |
 | ECO on the released top | no 1.0 cell moved or resized, `frozen` and `equiv` pass | 235 cells added, 11 removed, 0 moved, 0 resized, 836 nets routed again; `frozen` and `equiv` pass | R10 |
 | Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R10 |
-| CI time | aim 30 minutes | 26 min 38 s on the rehearsal at 5bb3a0d (90 min at 60ec200) | [runs/ci.rst](runs/ci.rst) |
+| CI time | aim 30 minutes | 40 min 43 s on the rehearsal at 851a28d with the 1.1 ECO and swap on (26 min 38 s at 5bb3a0d for 1.0) | [runs/ci.rst](runs/ci.rst) |
 
 Flow figures rest on the typical-only SRAM views and are estimates there.
 Each figure names its run in [runs/runs.rst](runs/runs.rst).
