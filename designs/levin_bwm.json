@@ -86,7 +86,8 @@
       "+test=parity",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=sublink_loss"
     ]
   },
   "macros": [

@@ -23,7 +23,7 @@ module bwm_axi_slave (
 
   // AXI-domain registers seen by the core
   output logic [7:0]  tick_div,
-  input  logic [6:0]  irq_events,
+  input  logic [7:0]  irq_events,
   input  logic        core_not_ready,
 
   // core-domain access
@@ -40,7 +40,7 @@ module bwm_axi_slave (
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
-  localparam logic [31:0] ID_VALUE = 32'h4C42_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4C42_0101;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -145,8 +145,8 @@ module bwm_axi_slave (
 
   // local registers
   logic [31:0] scratch;
-  logic [6:0]  irq_status;
-  logic [6:0]  irq_enable;
+  logic [7:0]  irq_status;
+  logic [7:0]  irq_enable;
   logic        local_write;
   logic [2:0]  local_word;
   logic [31:0] local_rdata;
@@ -166,12 +166,12 @@ module bwm_axi_slave (
         scratch <= w_data;
       end
       if (local_write && local_word == 3'd2) begin
-        irq_status <= (irq_status & ~w_data[6:0]) | irq_events;
+        irq_status <= (irq_status & ~w_data[7:0]) | irq_events;
       end else begin
         irq_status <= irq_status | irq_events;
       end
       if (local_write && local_word == 3'd3) begin
-        irq_enable <= w_data[6:0];
+        irq_enable <= w_data[7:0];
       end
       if (local_write && local_word == 3'd4) begin
         tick_div <= w_data[7:0];
@@ -184,8 +184,8 @@ module bwm_axi_slave (
     case (local_word)
       3'd0: local_rdata = ID_VALUE;
       3'd1: local_rdata = scratch;
-      3'd2: local_rdata = {25'd0, irq_status};
-      3'd3: local_rdata = {25'd0, irq_enable};
+      3'd2: local_rdata = {24'd0, irq_status};
+      3'd3: local_rdata = {24'd0, irq_enable};
       3'd4: local_rdata = {24'd0, tick_div};
       default: local_rdata = {31'd0, core_not_ready};
     endcase

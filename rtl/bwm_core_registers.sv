@@ -20,8 +20,8 @@ module bwm_core_registers (
   // AXI-domain registers
   input  logic [7:0]        tick_div_setting,
   output logic [7:0]        tick_div,
-  input  logic [6:0]        events,
-  output logic [6:0]        irq_pending,
+  input  logic [7:0]        events,
+  output logic [7:0]        irq_pending,
 
   // recompute engine
   input  logic              engine_idle,

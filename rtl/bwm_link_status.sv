@@ -5,7 +5,8 @@ module bwm_link_status (
   output logic [255:0]     link_sync,
   output logic [63:0][2:0] live_count,
   output logic [63:0]      live_changed,
-  output logic             link_event
+  output logic             link_event,
+  output logic             link_loss
 );
 
   // synchronizers
@@ -50,6 +51,15 @@ module bwm_link_status (
       link_event <= 1'b0;
     end else begin
       link_event <= |(link_sync ^ link_previous);
+    end
+  end
+
+  // loss of any sublink
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      link_loss <= 1'b0;
+    end else begin
+      link_loss <= |(link_previous & ~link_sync);
     end
   end
 

@@ -81,7 +81,7 @@ module levin_bwm (
 
   // AXI slave
   logic [7:0]  tick_div_setting;
-  logic [6:0]  irq_pending;
+  logic [7:0]  irq_pending;
   logic        core_not_ready;
   logic        request;
   logic        request_write;
@@ -145,6 +145,7 @@ module levin_bwm (
   logic [63:0][2:0] live_count;
   logic [63:0]      live_changed;
   logic             link_event;
+  logic             link_loss;
 
   bwm_link_status u_link_status (
     .clk(clk),
@@ -153,12 +154,13 @@ module levin_bwm (
     .link_sync(link_sync),
     .live_count(live_count),
     .live_changed(live_changed),
-    .link_event(link_event)
+    .link_event(link_event),
+    .link_loss(link_loss)
   );
 
   // core registers
   logic [7:0]        tick_div;
-  logic [6:0]        events;
+  logic [7:0]        events;
   logic              engine_idle;
   logic              pass_active;
   logic              command_start;
@@ -367,7 +369,7 @@ module levin_bwm (
     .bc_error_event(bc_error_event)
   );
 
-  assign events = {link_event, pass_done, group_error, capv_error, bc_error_event, table_error_event, flow_error_event};
+  assign events = {link_loss, link_event, pass_done, group_error, capv_error, bc_error_event, table_error_event, flow_error_event};
 
   // error collector
   bwm_error_collector u_error_collector (

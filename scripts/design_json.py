@@ -57,7 +57,7 @@ top.update({
     "reset": {"port": "rst_n", "active": "low", "sync": False},
     "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": False}],
     "bench": {"top": "levin_bwm_tb", "files": bench_files, "inc": [], "data": [],
-              "seconds": 40, "plusargs": plusargs},
+              "seconds": 40, "plusargs": plusargs + ["+test=sublink_loss"]},
     "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x128", "fakeram_256x64", "bwm_quadrant"],
     "flow": {"config": "flow/flow.mk", "sdc": ["constraints/levin_bwm.func.sdc"]},
 })
@@ -73,16 +73,7 @@ quadrant.update({
     "flow": {"config": "flow/flow.mk", "sdc": ["constraints/bwm_quadrant.func.sdc"]},
 })
 
-# Release 1.1 of the top: the same RTL and bench with the patches in eco/
-# applied to a copy under build/eco/src, which make writes.
-eco_root = "build/eco/src/"
-eco_top = json.loads(json.dumps(top))
-eco_top["files"] = [eco_root + path for path in top_files]
-eco_top["model"] = eco_root + top["model"]
-eco_top["bench"]["files"] = [eco_root + path for path in bench_files]
-eco_top["bench"]["plusargs"] = plusargs + ["+test=sublink_loss"]
-
-for name, design in (("levin_bwm", top), ("bwm_quadrant", quadrant), ("levin_bwm_eco", eco_top)):
+for name, design in (("levin_bwm", top), ("bwm_quadrant", quadrant)):
     with open("designs/%s.json" % name, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")

@@ -17,6 +17,9 @@ package bwm_model_pkg;
   localparam int IRQ_CROSSING_CYCLES = 64;
   localparam int WEIGHT_SEND_CYCLES = 400;
   localparam int PASS_HOLD_CYCLES = 250;
+  localparam int RESET_EDGE_CYCLES = 16;
+
+  localparam bit [31:0] ID_VALUE = 32'h4C420101;
 
   // register map
   localparam bit [19:0] REG_ID = 20'h00000;
@@ -56,6 +59,7 @@ package bwm_model_pkg;
   localparam int IRQ_GROUP = 4;
   localparam int IRQ_PASS = 5;
   localparam int IRQ_LINK = 6;
+  localparam int IRQ_LOSS = 7;
 
   typedef enum int {
     R_UNMAPPED, R_ID, R_SCRATCH, R_IRQ_STATUS, R_IRQ_ENABLE, R_TICK_DIV, R_CORE_STATUS,
@@ -81,6 +85,11 @@ package bwm_model_pkg;
     longint expiry;
     bit must;
   } irq_entry_t;
+
+  typedef struct {
+    longint t;
+    bit loss;
+  } held_change_t;
 
   typedef struct {
     bit software;
@@ -303,6 +312,10 @@ package bwm_model_pkg;
     // link status
     bit [SUBLINKS-1:0] link_now;
     longint link_changed[SUBLINKS];
+    held_change_t held_changes[$];
+    bit axi_held;
+    longint axi_held_from;
+    longint axi_release_at;
 
     // top registers
     bit [31:0] scratch;
@@ -333,8 +346,8 @@ package bwm_model_pkg;
     longint pass_hold_to;
 
     // interrupt and error rail
-    bit [6:0] irq_must;
-    bit [6:0] irq_may;
+    bit [7:0] irq_must;
+    bit [7:0] irq_may;
     irq_entry_t irq_q[$];
     longint irq_quiet_to;
     bit err_possible;
@@ -368,6 +381,10 @@ package bwm_model_pkg;
       end
       link_now = '0;
       for (int s = 0; s < SUBLINKS; s++) link_changed[s] = 0;
+      axi_held = 0;
+      axi_held_from = 0;
+      axi_release_at = 0;
+      release_edge = 0;
       scratch = 0;
       irq_enable = 0;
       tick_div_reg = 16;
@@ -477,7 +494,7 @@ package bwm_model_pkg;
       irq_q = kept;
     endfunction
 
-    function void irq_clear(bit [6:0] bits, longint t0);
+    function void irq_clear(bit [7:0] bits, longint t0);
       irq_entry_t kept[$];
       irq_must = irq_must & ~bits;
       irq_may = irq_may & ~bits;
@@ -492,6 +509,17 @@ package bwm_model_pkg;
         end
       end
       irq_q = kept;
+    endfunction
+
+    // An event that reaches IRQ_STATUS at the edge that takes a write of one
+    // to its bit, or later, leaves the bit set. The caller knows both edges
+    // and that no other event of the bit is on its way.
+    function void irq_order(int index, longint landed, longint written);
+      irq_entry_t kept[$];
+      foreach (irq_q[i]) if (irq_q[i].index != index) kept.push_back(irq_q[i]);
+      irq_q = kept;
+      irq_must[index] = landed >= written;
+      irq_may[index] = landed >= written;
     endfunction
 
     // error rail: a failing check is certain to show from err_required on,
@@ -929,6 +957,7 @@ package bwm_model_pkg;
             state = 1;
             optional_from = e - LATENCY;
             core_ok_from = NEVER;
+            foreach (irq_q[i]) if ((irq_q[i].index == IRQ_LINK || irq_q[i].index == IRQ_LOSS) && irq_q[i].expiry > e) irq_q[i].must = 0;
             for (int l = 0; l < TOP_LANES; l++)
               foreach (fifo[l][i]) if (fifo[l][i].k >= optional_from) fifo[l][i].optional = 1;
             foreach (qacc_queue[i]) qacc_queue[i].aborted = 1;
@@ -956,7 +985,11 @@ package bwm_model_pkg;
             tick_div = tick_div_reg == 0 ? 256 : tick_div_reg;
             core_reset_state(e);
             core_busy_to = e + TOP_INIT_CYCLES;
-            irq_event(IRQ_LINK, e + RESET_TO_READY + IRQ_CROSSING_CYCLES, 0);
+            if (booting) begin
+              irq_event(IRQ_LINK, e + RESET_TO_READY + IRQ_CROSSING_CYCLES, 0);
+              irq_event(IRQ_LOSS, e + RESET_TO_READY + IRQ_CROSSING_CYCLES, 0);
+            end
+            held_release(e);
             missing_k.delete();
           end
         end
@@ -1233,7 +1266,31 @@ package bwm_model_pkg;
       count = popcount4(link_now[4*p +: 4]);
       live[p].change(count, t, t + LINK_UPDATE_BOUND);
       port_changed(p);
-      irq_event(IRQ_LINK, t + IRQ_CROSSING_CYCLES, clean);
+      link_irq(!value, t, clean);
+    endfunction
+
+    // A change inside a core or AXI reset sets neither bit. Near either end
+    // of a reset it may or may not, so such changes wait for the release.
+    function void link_irq(bit loss, longint t, bit clean);
+      bit sure;
+      if ((state == 1 && t >= assert_edge + RESET_EDGE_CYCLES) || axi_held) begin
+        held_changes.push_back('{t: t, loss: loss});
+        return;
+      end
+      sure = clean && state != 1 && t >= release_edge + RESET_EDGE_CYCLES && t >= axi_release_at + RESET_EDGE_CYCLES;
+      irq_event(IRQ_LINK, t + IRQ_CROSSING_CYCLES, sure);
+      if (loss) irq_event(IRQ_LOSS, t + IRQ_CROSSING_CYCLES, sure);
+    endfunction
+
+    function void held_release(longint at);
+      if (state == 1 || axi_held) return;
+      foreach (held_changes[i]) begin
+        if (held_changes[i].t >= at - RESET_EDGE_CYCLES) begin
+          irq_event(IRQ_LINK, at + IRQ_CROSSING_CYCLES, 0);
+          if (held_changes[i].loss) irq_event(IRQ_LOSS, at + IRQ_CROSSING_CYCLES, 0);
+        end
+      end
+      held_changes.delete();
     endfunction
 
     // an access cut short by an AXI reset: a write that was fully handed
@@ -1276,14 +1333,19 @@ package bwm_model_pkg;
       scratch = 0;
       irq_enable = 0;
       tick_div_reg = 16;
-      irq_clear(7'h7f, t);
+      irq_clear(8'hff, t);
       irq_quiet_to = NEVER;
+      axi_held = 1;
+      axi_held_from = t;
       foreach (qacc_queue[i]) if (!qacc_queue[i].responded) qacc_queue[i].aborted = 1;
       rdata_unknown = 1;
     endfunction
 
     function void axi_reset_done(longint t);
       irq_quiet_to = t + 8;
+      axi_held = 0;
+      axi_release_at = t;
+      held_release(t);
     endfunction
 
     function void prune();
@@ -1366,7 +1428,7 @@ package bwm_model_pkg;
 
     // end of an AXI access: response, read data and the remaining effects
     function void axi_end(bit write, bit [19:0] addr, bit [31:0] data, bit [1:0] resp, bit [31:0] rdata,
-                          longint t0, longint t1, bwm_qacc acc, bit [6:0] irq_must_at_issue);
+                          longint t0, longint t1, bwm_qacc acc, bit [7:0] irq_must_at_issue);
       reg_kind_t kind;
       int index, part, phase;
       bit [1:0] want;
@@ -1383,14 +1445,14 @@ package bwm_model_pkg;
       if (axi_domain(kind)) begin
         if (resp !== RESP_OKAY) mismatch($sformatf("%s: response %0d, expected OKAY", name, resp));
         case (kind)
-          R_ID: if (!write && rdata !== 32'h4C420100) mismatch($sformatf("ID read %h", rdata));
+          R_ID: if (!write && rdata !== ID_VALUE) mismatch($sformatf("ID read %h, expected %h", rdata, ID_VALUE));
           R_SCRATCH: begin
             if (write) scratch = data;
             else if (rdata !== scratch) mismatch($sformatf("SCRATCH read %h, expected %h", rdata, scratch));
           end
           R_IRQ_ENABLE: begin
             if (write) begin
-              irq_enable = data;
+              irq_enable = data & 32'hff;
               irq_quiet_to = t1 + 8;
             end else if (rdata !== irq_enable) mismatch($sformatf("IRQ_ENABLE read %h, expected %h", rdata, irq_enable));
           end
@@ -1400,10 +1462,10 @@ package bwm_model_pkg;
           end
           R_IRQ_STATUS: begin
             if (write) begin
-              irq_clear(data[6:0], t0);
+              irq_clear(data[7:0], t0);
               irq_quiet_to = t1 + 8;
             end else begin
-              if ((rdata[6:0] & irq_must_at_issue) !== irq_must_at_issue || (rdata[6:0] & ~(irq_may | irq_must)) !== 0 || rdata[31:7] !== 0)
+              if ((rdata[7:0] & irq_must_at_issue) !== irq_must_at_issue || (rdata[7:0] & ~(irq_may | irq_must)) !== 0 || rdata[31:8] !== 0)
                 mismatch($sformatf("IRQ_STATUS read %h, expected bits %b set and only %b possible", rdata, irq_must_at_issue, irq_may | irq_must));
             end
           end

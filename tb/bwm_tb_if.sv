@@ -5,4 +5,5 @@ interface bwm_tb_if;
   longint cycle;
   bit rst_req;
   bit axi_rst_req;
+  logic irq;
 endinterface

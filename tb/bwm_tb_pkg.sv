@@ -110,7 +110,8 @@ package bwm_tb_pkg;
     bit together;
     longint t_issue;
     longint t_resp;
-    bit [6:0] irq_must;
+    longint t_taken;
+    bit [7:0] irq_must;
     bwm_model_pkg::bwm_qacc acc;
 
     function new(bit write, bit [19:0] addr, bit [31:0] data);
@@ -1637,6 +1638,200 @@ package bwm_tb_pkg;
     endtask
 
 
+    // sublink loss: IRQ_STATUS bit 7 beside bit 6
+
+    // edge after which irq was first sampled at a level, at the AXI sample point
+    task irq_wait(bit level, int limit, output longint at);
+      int count;
+      at = -1;
+      count = 0;
+      while (at < 0 && count < limit) begin
+        @(negedge vif.axi_aclk);
+        #(axi_sample_ns);
+        if (vif.irq === level) at = vif.cycle;
+        count++;
+      end
+    endtask
+
+    // a change at the same point after an AXI edge, so latencies compare
+    task link_after_edge(int sublink, bit value, output longint changed);
+      @(negedge vif.axi_aclk);
+      #(period_ns * 0.2);
+      changed = vif.cycle;
+      vif.link_up[sublink] = value;
+      model.link_change(sublink, value, vif.cycle, 1);
+    endtask
+
+    task links_together(int first, bit first_value, int second, bit second_value);
+      #($urandom_range(period_ns * 1000 - 1) / 1000.0);
+      vif.link_up[first] = first_value;
+      vif.link_up[second] = second_value;
+      model.link_change(first, first_value, vif.cycle, 1);
+      model.link_change(second, second_value, vif.cycle, 1);
+    endtask
+
+    task irq_settle();
+      wait_cycles(IRQ_CROSSING_CYCLES + 8);
+    endtask
+
+    task test_sublink_loss();
+      bit [31:0] enables[4] = '{32'h80, 32'h40, 32'hC0, 32'h0};
+      longint rise[2];
+      longint delay;
+      axi_req r;
+
+      rd_check(REG_ID);
+      wr(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+      rd_check(REG_IRQ_ENABLE);
+      wr(REG_IRQ_ENABLE, 0);
+      wr(REG_IRQ_STATUS, 32'hFF);
+      rd_check(REG_IRQ_STATUS);
+
+      // a loss sets bits 6 and 7, a recovery bit 6 alone, under each enable
+      foreach (enables[i]) begin
+        longint changed;
+        longint seen;
+        wr(REG_IRQ_ENABLE, enables[i]);
+        fork
+          link_after_edge(160 + i, 0, changed);
+          if (enables[i] != 0) irq_wait(1, IRQ_CROSSING_CYCLES, seen);
+        join
+        if (i < 2) rise[i] = seen < 0 ? -1 : seen - changed;
+        irq_settle();
+        rd_check(REG_IRQ_STATUS);
+        wr(REG_IRQ_STATUS, 32'hC0);
+        rd_check(REG_IRQ_STATUS);
+        link_after_edge(160 + i, 1, changed);
+        irq_settle();
+        rd_check(REG_IRQ_STATUS);
+        wr(REG_IRQ_STATUS, 32'h40);
+      end
+      $display("sublink loss: irq rose %0d cycles after the change with bit 7 enabled, %0d with bit 6", rise[0], rise[1]);
+      if (rise[0] < 0 || rise[0] != rise[1]) fail($sformatf("a loss raised irq after %0d cycles through bit 7 and %0d through bit 6", rise[0], rise[1]));
+      rd_check(REG_LINK_STATUS + 20);
+
+      // a loss and a recovery in one cycle, on one port (its live count
+      // stays 3) and on two ports
+      wr(REG_IRQ_ENABLE, 32'h80);
+      link_set(169, 0);
+      irq_settle();
+      wr(REG_IRQ_STATUS, 32'hC0);
+      links_together(168, 0, 169, 1);
+      irq_settle();
+      rd_check(REG_IRQ_STATUS);
+      rd_check(REG_PORT_RATE + 4 * 42);
+      wr(REG_IRQ_STATUS, 32'hC0);
+      links_together(172, 0, 168, 1);
+      irq_settle();
+      rd_check(REG_IRQ_STATUS);
+      rd_check(REG_LINK_STATUS + 20);
+      rd_check(REG_PORT_RATE + 4 * 43);
+      wr(REG_IRQ_STATUS, 32'hC0);
+
+      // edges from IRQ_STATUS to irq, from a write of one to an enabled bit
+      wr(REG_IRQ_ENABLE, 32'h40);
+      link_set(172, 1);
+      irq_settle();
+      r = new(1, REG_IRQ_STATUS, 32'h40);
+      fork
+        axi_do(r);
+        begin
+          longint fall;
+          irq_wait(0, IRQ_CROSSING_CYCLES, fall);
+          delay = fall - r.t_taken;
+        end
+      join
+      $display("sublink loss: irq follows IRQ_STATUS after %0d cycles", delay);
+
+      // A loss against a write of one to bit 7, and then to bit 6. The other
+      // bit, enabled alone, shows on irq the edge at which the loss arrived.
+      for (int kind = 0; kind < 2; kind++) begin
+        int cleared;
+        int witness;
+        int met[3];
+        cleared = kind == 0 ? IRQ_LOSS : IRQ_LINK;
+        witness = kind == 0 ? IRQ_LINK : IRQ_LOSS;
+        met = '{0, 0, 0};
+        wr(REG_IRQ_ENABLE, 1 << witness);
+        for (int gap = -2; gap < 8; gap++) begin
+          longint changed;
+          longint seen;
+          longint landed;
+          link_set(176, 1);
+          irq_settle();
+          wr(REG_IRQ_STATUS, 1 << witness);
+          r = new(1, REG_IRQ_STATUS, 1 << cleared);
+          @(negedge vif.axi_aclk);
+          fork
+            irq_wait(1, IRQ_CROSSING_CYCLES, seen);
+            begin
+              if (gap < 0) wait_cycles(-gap);
+              link_after_edge(176, 0, changed);
+            end
+            begin
+              if (gap > 0) wait_cycles(gap);
+              axi_do(r);
+            end
+          join
+          if (seen < 0) begin
+            fail($sformatf("a loss never raised irq through IRQ_STATUS bit %0d", witness));
+            continue;
+          end
+          landed = seen - delay;
+          model.irq_order(cleared, landed, r.t_taken);
+          met[landed < r.t_taken ? 0 : landed == r.t_taken ? 1 : 2]++;
+          irq_settle();
+          rd_check(REG_IRQ_STATUS);
+        end
+        $display("sublink loss against a write of one to bit %0d: %0d before its edge, %0d at it, %0d after",
+                 cleared, met[0], met[1], met[2]);
+        if (met[0] == 0 || met[1] == 0 || met[2] == 0) fail($sformatf("the losses missed an order against the write to bit %0d", cleared));
+      end
+
+      // an AXI reset clears both bits, and a loss during it sets neither
+      wr(REG_IRQ_ENABLE, 32'hC0);
+      link_set(180, 0);
+      irq_settle();
+      rd_check(REG_IRQ_STATUS);
+      fork
+        axi_reset(60);
+        begin
+          wait_cycles(20);
+          link_set(181, 0);
+          wait_cycles(40);
+          link_set(180, 1);
+        end
+      join
+      rd_check(REG_IRQ_STATUS);
+      rd_check(REG_IRQ_ENABLE);
+      wr(REG_IRQ_ENABLE, 32'hC0);
+      irq_settle();
+      rd_check(REG_IRQ_STATUS);
+      rd_check(REG_LINK_STATUS + 20);
+
+      // a loss and a recovery during a core reset set neither bit, and
+      // events go on after it
+      fork
+        core_reset(80);
+        begin
+          wait_cycles(24);
+          link_set(184, 0);
+          wait_cycles(20);
+          link_set(181, 1);
+        end
+      join
+      wait_ready();
+      wait_core_ok();
+      irq_settle();
+      rd_check(REG_IRQ_STATUS);
+      rd_check(REG_LINK_STATUS + 20);
+      rd_check(REG_PORT_RATE + 4 * 46);
+      link_set(185, 0);
+      irq_settle();
+      rd_check(REG_IRQ_STATUS);
+      rd_check(REG_ID);
+    endtask
+
     task run();
       boot();
       case (test)
@@ -1651,6 +1846,7 @@ package bwm_tb_pkg;
         "reset_core": test_reset_core();
         "reset_axi": test_reset_axi();
         "reset_transfer": test_reset_transfer();
+        "sublink_loss": test_sublink_loss();
         default: fail($sformatf("unknown test %s", test));
       endcase
       traffic_stop();

@@ -95,6 +95,7 @@ module levin_bwm_tb;
 
   assign tbif.clk = clk;
   assign tbif.axi_aclk = axi_aclk;
+  assign tbif.irq = irq;
 
   always @(posedge clk) tbif.cycle <= tbif.cycle + 1;
 
@@ -193,6 +194,7 @@ module levin_bwm_tb;
       @(negedge axi_aclk);
       axi_cycle++;
       if (wcur != null) begin
+        if ((hs_aw || hs_w) && (wcur.aw_done || hs_aw) && (wcur.w_done || hs_w)) wcur.t_taken = tbif.cycle;
         if (hs_aw) wcur.aw_done = 1;
         if (hs_w) wcur.w_done = 1;
         if (hs_b) begin
@@ -286,8 +288,8 @@ module levin_bwm_tb;
           hs_r = 0;
         end
         if (tbif.cycle >= bench.model.irq_quiet_to) begin
-          bit [6:0] enable;
-          enable = bench.model.irq_enable[6:0];
+          bit [7:0] enable;
+          enable = bench.model.irq_enable[7:0];
           if (|(bench.model.irq_must & enable) && !irq)
             bench.model.mismatch($sformatf("irq low with IRQ_STATUS bits %b set and enabled by %b", bench.model.irq_must, enable));
           if (!(|((bench.model.irq_must | bench.model.irq_may) & enable)) && irq)
