@@ -2,7 +2,6 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
-include flow/eco.mk
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -21,11 +20,11 @@ FUNCTION_CHECKS := lock,design,bench,coverage
 
 define function_rules
 .PHONY: function-$(1) mutants-$(1)
-function-$(1): eco-sources
+function-$(1):
 	env -u LAYOUT_SCAN_FREE signoff run $(CONFIG_$(1)) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) \
 		--out $(SIGNOFF_OUT)/$(1).function
 
-mutants-$(1): eco-sources
+mutants-$(1):
 	env -u LAYOUT_SCAN_FREE signoff run $(CONFIG_$(1)) --only mutants -j $(SIGNOFF_CORES) \
 		--out $(SIGNOFF_OUT)/$(1).mutants
 endef
@@ -35,9 +34,8 @@ $(foreach level,$(LEVELS),$(eval $(call function_rules,$(level))))
 function: $(foreach level,$(LEVELS),function-$(level))
 mutants: $(foreach level,$(LEVELS),mutants-$(level))
 
-# the flow at full size through detailed routing, ECO and GDS at both levels,
-# and the release 1.1 ECO on the top
-layout: gds-bwm_quadrant abstract-bwm_quadrant gds-levin_bwm_eco
+# the flow at full size through detailed routing, ECO and GDS at both levels
+layout: gds-bwm_quadrant abstract-bwm_quadrant gds-levin_bwm
 
 # constraints and taps on the placed databases
 early: layout
@@ -46,7 +44,7 @@ early: layout
 
 # floorplan and scan targets on the placed layouts, clock layers on the routed ones
 checks: layout
-	$(MAKE) --no-print-directory check-bwm_quadrant clock-layers-bwm_quadrant check-levin_bwm clock-layers-levin_bwm_eco
+	$(MAKE) --no-print-directory check-bwm_quadrant clock-layers-bwm_quadrant check-levin_bwm clock-layers-levin_bwm
 
 # The sign-off command's layout and timing checks on each routed level:
 # macros, supply connections, opens, shorts, router DRC, slack and
@@ -67,7 +65,7 @@ scan-shift: layout
 
 # both levels from an unknown start, each reset case under its own key
 # (four_state:LEVEL for power-up); the partition has no AXI reset
-four-state: eco-sources
+four-state:
 	status=0; \
 	for level in $(LEVELS); do \
 		for reset_case in power_up axi_first second_reset long_reset; do \
@@ -202,13 +200,12 @@ signoff: layout
 	echo "signoff: partition $$partition_status, own checks $$own, top $$top_status, $$(( $$(date +%s) - start )) s"; \
 	[ $$partition_status -eq 0 ] && [ $$own -eq 0 ] && [ $$top_status -eq 0 ]
 
-pictures: picture-bwm_quadrant picture-levin_bwm_eco
+pictures: picture-bwm_quadrant picture-levin_bwm
 
 clean:
 	rm -rf $(BUILD)/*
 
-# the last netlist of each level against its RTL: the partition's flow and
-# the top's ECO
+# the last netlist of each level against its RTL
 equivalence: layout
 	$(foreach level,$(LEVELS),$(PROVE_LEVEL) $(level) $(RESULT_$(level))/eco.v $(STAGES_$(level)) \
 		$(RESULT_$(level))/equivalence $(DESIGN_$(level)) &&) true

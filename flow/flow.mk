@@ -13,6 +13,13 @@ DESIGN_JSON_bwm_quadrant := designs/bwm_quadrant.json
 DESIGN_JSON_levin_bwm := designs/levin_bwm.json
 HARDENED_levin_bwm := $(PARTITIONS)
 
+# what each level's checks judge
+$(foreach level,$(LEVELS),$(eval RESULT_$(level) := $(BUILD)/$(level)))
+$(foreach level,$(LEVELS),$(eval CONFIG_$(level) := signoff/$(level).toml))
+$(foreach level,$(LEVELS),$(eval DESIGN_$(level) := $(DESIGN_JSON_$(level))))
+$(foreach level,$(LEVELS),$(eval EARLY_DEF_$(level) := $(BUILD)/$(level)/place.def))
+$(foreach level,$(LEVELS),$(eval STAGES_$(level) := $(BUILD)/$(level)/synth_stages))
+
 # The view that the top takes of each partition: the routed and repaired
 # database, so that the top's tree is balanced against the clock latency
 # of the finished partition.  A view from before the clock tree puts every
