@@ -677,7 +677,8 @@ stitched by placement. No chain may exceed 1,000 flops, so a level has at
 least ceil(F / 1,000) chains for F scan flops at its first synthesis, and the
 chains are balanced. Reset synchronizers and the first stages of the
 ``link_up`` synchronizers stay out of the chains. Clock gates are ASAP7 ICG
-cells behind ``bwm_clock_gate``, forced on by their test enable in shift.
+cells behind ``bwm_clock_gate``, or ``bwm_macro_clock_gate`` in front of an
+SRAM clock pin, forced on by their test enable in shift.
 
 The first synthesis gave 12,292 flops a partition and 9,136 at the top, so
 the package sets 13 chains a partition and 10 at the top
@@ -708,8 +709,128 @@ scales the port's throttle rate and weight down, from a recovery. Bit 7 is
 set when a synchronized ``link_up`` bit falls, and bit 6 keeps its meaning.
 The Interface gives the rules of both bits.
 
-The change is made as an ECO on the routed 1.0 top. The RTL of release 1.1
-is that of release 1.0 with ``eco/sublink_loss_rtl.patch`` applied, which
-changes top-level modules only. The partition ``bwm_quadrant``, its layout
+The change was made as an ECO on the routed 1.0 top (tag v1.1), with the
+RTL change as a patch applied to a copy of the 1.0 sources. It changes
+top-level modules only. From release 1.2 the RTL and the testbench carry it
+directly. The partition ``bwm_quadrant``, its layout
 and its views stay those of release 1.0, and no port, clock, memory or
 partition boundary changes.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function and register map of release 1.1 and less
+power at the same clock and workload. ``ID`` still reads 0x4C420101. The
+goal is ``power_mw`` at least 20% below release 1.1 at each level, that is
+at most 93.8 mW for the partition and 398.7 mW for the top.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The SRAM views charge 1.345 pJ for each edge on each clock pin whether or
+not the port is enabled, so the SRAMs were 87.9 mW of the partition's
+117.2 mW in release 1.1 (run R10, in the project's power record). Each SRAM clock pin is now
+driven by an ASAP7 ICG cell behind ``bwm_macro_clock_gate`` inside the SRAM
+wrapper, enabled by that pin's own port enable and forced on by
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Pin
+     - Gate enable
+     - Source of the enable
+   * - bucket bank (``fakeregfile_128x64``)
+     - ``rclk``
+     - ``bank_read[b]``
+     - stage 1 registers: a descriptor or a software read, flow bit 0 = b
+   * - bucket bank
+     - ``wclk``
+     - ``bank_write[b]``
+     - memory initialization, or the stage 6 commit with flow bit 0 = b
+   * - lane table (``fakeregfile_64x64``)
+     - ``rclk``
+     - ``table_read_enable``
+     - stage 1 registers: a descriptor or a software table read
+   * - lane table
+     - ``wclk``
+     - ``table_write_enable``
+     - memory initialization, or a broadcast entry
+   * - shadow, active, group (``fakeram_256x128``, ``fakeram_256x64``)
+     - ``clk``
+     - the memory's ``enable``
+     - the recompute pass, software access, memory initialization
+
+Every enable was already the port's enable pin, so each SRAM sees exactly
+the clock edges at which it read or wrote before. The macro models hold
+their read data while the read enable is low, so a gated read pin gives
+the same data as before. A read and a write of one address at one edge
+still return the old word, because the read and write pins keep separate
+gates fed from the same leaf. The same-flow bypass is unchanged: the read
+that it replaces still takes place, and the forwarded balance comes from
+the pipeline's registers.
+
+The gate takes the place of the clock buffer that each SRAM pin had. Before
+the tree is built, the flow takes the gate's clock pin off the clock net,
+and afterwards hangs the gate beside the driver of the register leaf
+nearest to the SRAM pin, on the net above that leaf. ICGx8DC drives the pin
+and its wire as the buffer did, so the SRAM is clocked with the registers
+of that leaf. Its enable comes from registers in the same lane (or, at the
+top, in the recompute engine) and has most of a cycle.
+
+In shift the gates are forced on, so the SRAMs are clocked as before and
+take no part in the chains. After a core reset the enable registers are
+cleared at the first clock edge of the reset, and memory initialization
+then writes every word through the open write gates. A gate's output is
+unknown only until that first edge.
+
+Estimate
+~~~~~~~~
+
+In the workload of R10 the enables are high for about 0.29 (bucket bank
+read), 0.30 (bucket bank write), 0.58 (lane table read), 0.03 (lane table
+write) and 0.045 (each top SRAM) of the cycles. Each pin costs about
+2.96 mW when it is clocked every cycle, and each macro leaks 0.13 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1 (R10)
+     - Estimate with gates
+   * - bucket banks, 8 a partition
+     - 48.5 mW
+     - 8 x (2.96 x 0.59 + 0.13) = 15.0 mW
+   * - lane tables, 4 a partition
+     - 24.3 mW
+     - 4 x (2.96 x 0.61 + 0.13) = 7.7 mW
+   * - partition
+     - 117.2 mW
+     - about 67 mW
+   * - top SRAMs, 3
+     - 9.3 mW
+     - 3 x (2.96 x 0.045 + 0.13) = 0.8 mW
+   * - top with four partitions
+     - 498.4 mW
+     - about 290 mW
+
+The other changes that the breakdown allows are not made. The sequential
+power (17.5 mW a partition) is mostly pipeline registers that load every
+cycle in the workload, leakage is 1.6 mW in all, and the clock tree is
+6.5 mW, so none of them could reach the goal alone and each would add
+risk to a layout that the gates already bring under the goal.
+
+Risks
+~~~~~
+
+* Timing: the gate's enable must arrive before the clock edge at the gate,
+  and the SRAM's clock latency must stay near that of its neighbours, since
+  the bucket read-modify-write loop runs through the SRAM's read data in
+  stage 2.
+* Scan: the logic in front of a gate's enable is not observed by the chains.
+* Reset and four-state start: a gated clock is unknown until the first
+  clock edge inside a reset clears the enable registers.
+* Test: the locked testbench and its workload run unchanged, so the power
+  figures compare directly.
+
