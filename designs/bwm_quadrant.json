@@ -28,6 +28,7 @@
     "rtl/bwm_error_collect.sv",
     "rtl/bwm_flow_match.sv",
     "rtl/bwm_lane.sv",
+    "rtl/bwm_macro_clock_gate.sv",
     "rtl/bwm_mem_init.sv",
     "rtl/bwm_parity_rail.sv",
     "rtl/bwm_quadrant.sv",

@@ -35,6 +35,7 @@
     "rtl/bwm_flow_match.sv",
     "rtl/bwm_lane.sv",
     "rtl/bwm_link_status.sv",
+    "rtl/bwm_macro_clock_gate.sv",
     "rtl/bwm_mem_init.sv",
     "rtl/bwm_memory_init.sv",
     "rtl/bwm_parity_check.sv",

@@ -3,6 +3,7 @@ module bwm_lane
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      ready_next,
   input  logic                      init_active,
   input  logic [6:0]                init_address,
@@ -205,6 +206,7 @@ module bwm_lane
 
   bwm_sram_64x64 u_table (
     .clk(clk),
+    .test_enable(scan_en),
     .read_enable(table_read_enable),
     .read_address(table_read_address),
     .read_data(table_data),
@@ -231,6 +233,7 @@ module bwm_lane
 
   bwm_sram_128x64 u_bank0 (
     .clk(clk),
+    .test_enable(scan_en),
     .read_enable(bank_read[0]),
     .read_address(s1_desc[FLOW_LSB+1 +: 7]),
     .read_data(bank_data[0]),
@@ -241,6 +244,7 @@ module bwm_lane
 
   bwm_sram_128x64 u_bank1 (
     .clk(clk),
+    .test_enable(scan_en),
     .read_enable(bank_read[1]),
     .read_address(s1_desc[FLOW_LSB+1 +: 7]),
     .read_data(bank_data[1]),

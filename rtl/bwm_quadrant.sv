@@ -167,6 +167,7 @@ module bwm_quadrant
 
   bwm_lane u_lane0 (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .ready_next(ready_next),
     .init_active(init_active),
@@ -207,6 +208,7 @@ module bwm_quadrant
 
   bwm_lane u_lane1 (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .ready_next(ready_next),
     .init_active(init_active),
@@ -248,6 +250,7 @@ module bwm_quadrant
   if (LANES > 2) begin : g_lane2
     bwm_lane u_lane2 (
       .clk(clk),
+      .scan_en(scan_en),
       .rst_n(rst_n),
       .ready_next(ready_next),
       .init_active(init_active),
@@ -290,6 +293,7 @@ module bwm_quadrant
   if (LANES > 3) begin : g_lane3
     bwm_lane u_lane3 (
       .clk(clk),
+      .scan_en(scan_en),
       .rst_n(rst_n),
       .ready_next(ready_next),
       .init_active(init_active),

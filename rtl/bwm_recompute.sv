@@ -182,6 +182,7 @@ module bwm_recompute (
 
   bwm_sram_256x128 u_shadow (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(shadow_enable),
     .write(shadow_write),
     .address(shadow_address),
@@ -191,6 +192,7 @@ module bwm_recompute (
 
   bwm_sram_256x128 u_active (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(active_enable),
     .write(active_write),
     .address(active_address),
@@ -200,6 +202,7 @@ module bwm_recompute (
 
   bwm_sram_256x64 u_group (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(group_enable),
     .write(group_write),
     .address(group_address),

@@ -1,5 +1,6 @@
 module bwm_sram_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -8,10 +9,29 @@ module bwm_sram_128x64 (
   input  logic [63:0] write_data
 );
 
+  // Each clock pin is gated by its own port's enable, because the macro
+  // draws its clock energy on every edge, enabled or not.
+  logic read_clk;
+  logic write_clk;
+
+  bwm_macro_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  bwm_macro_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
   // every write is a full word
   fakeregfile_128x64 u_sram (
-    .rclk(clk),
-    .wclk(clk),
+    .rclk(read_clk),
+    .wclk(write_clk),
     .raddr_in(read_address),
     .waddr_in(write_address),
     .ren_in(read_enable),

@@ -1,5 +1,6 @@
 module bwm_sram_256x64 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -7,8 +8,18 @@ module bwm_sram_256x64 (
   output logic [63:0]  read_data
 );
 
-  fakeram_256x64 u_sram (
+  // the macro draws its clock energy on every edge, enabled or not
+  logic gated_clk;
+
+  bwm_macro_clock_gate u_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk)
+  );
+
+  fakeram_256x64 u_sram (
+    .clk(gated_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),
