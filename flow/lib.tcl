@@ -180,12 +180,41 @@ proc behind_clock_gate {net} {
     }
 }
 
-# An SRAM's clock pins carry about 25 fF each, which slows a register leaf
-# past the clock transition limit.  Each gets a buffer of its own instead,
-# fed from the net above the nearest leaf, so that it arrives with the
+# The clock gate in front of each SRAM clock pin.  Its clock pin is taken
+# off the clock net before the tree is built, as the SRAM's own pin was
+# before it had a gate.
+proc detach_macro_clock_gates {macros} {
+    set gates {}
+    foreach inst [macro_instances] {
+        if {[[$inst getMaster] getName] ni $macros} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getName] ni {clk rclk wclk}} {
+                continue
+            }
+            set gate ""
+            foreach pin [[$term getNet] getITerms] {
+                if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+                    set gate [$pin getInst]
+                }
+            }
+            if {$gate eq ""} {
+                error "[plain_name $inst] [[$term getMTerm] getName] has no clock gate"
+            }
+            [$gate findITerm CLK] disconnect
+            lappend gates [list $gate $term]
+        }
+    }
+    return $gates
+}
+
+# Each gate goes beside the driver of the register leaf nearest to its
+# SRAM pin, and takes its clock from the net above that leaf, so that the
+# gate stands where a leaf buffer would and the SRAM is clocked with the
 # registers of that leaf.
-proc connect_macro_clock {inst terms leaves buffer driver} {
-    lassign [[lindex $terms 0] getAvgXY] found x y
+proc attach_macro_clock_gate {gate term leaves driver} {
+    lassign [$term getAvgXY] found x y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -199,7 +228,7 @@ proc connect_macro_clock {inst terms leaves buffer driver} {
         }
     }
     if {$best eq ""} {
-        error "no register clock leaf for [$inst getName]"
+        error "no register clock leaf for [plain_name $gate]"
     }
     set parent ""
     foreach pin [$best getITerms] {
@@ -210,16 +239,9 @@ proc connect_macro_clock {inst terms leaves buffer driver} {
     if {$parent eq "" || $parent eq "NULL"} {
         error "no net above the clock leaf [$best getName]"
     }
-    # One buffer a pin, beside the leaf's driver so that the net above stays
-    # short, and the strongest driver on that net.
-    set name [plain_name $inst]
-    foreach term $terms {
-        $term connect $parent
-        set pin_name [[$term getMTerm] getName]
-        set base [regsub -all {[^A-Za-z0-9_]} $name _]_${pin_name}
-        insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/$pin_name] -buffer_name $base \
-            -net_name $base -location [list [expr {$best_x / 1000.0}] [expr {$best_y / 1000.0}]]
-    }
+    [$gate findITerm CLK] connect $parent
+    $gate setLocation $best_x $best_y
+    $gate setPlacementStatus PLACED
     set strongest [[ord::get_db] findMaster $driver]
     foreach pin [$parent getITerms] {
         if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {

@@ -18,6 +18,12 @@ set core_margin 0.54
 set macro_channel 14.0
 set macro_halo {1.08 0.54}
 
+# clock tree
+# Skew bound, ps.  Unbounded, the tree builder clocked the lane input
+# registers 60 ps after the mean arrival that the lane budgets count from,
+# and their port paths then took hold buffers at the register pins.
+set max_skew 90
+
 # scan
 set scan_exclude {*reset_sync/* *u_sync/stage0*}
 set scan_domains {}

@@ -5,22 +5,12 @@ open_stage place
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
-# SRAM clock pins
+# SRAM clock gates
 # The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the flops.  Their clock pins are taken off the clock net here and
-# given a buffer beside the register tree's leaves once it is built.
-set sram_clocks {}
-foreach inst [macro_instances] {
-    if {[[$inst getMaster] getName] ni $macros} {
-        continue
-    }
-    foreach term [$inst getITerms] {
-        if {[[$term getMTerm] getName] in {clk rclk wclk}} {
-            dict lappend sram_clocks $inst $term
-            $term disconnect
-        }
-    }
-}
+# ahead of the flops.  The gates in front of their clock pins are taken off
+# the clock net here and hung beside the register tree's leaves once it is
+# built.
+set sram_gates [detach_macro_clock_gates $macros]
 
 # The skew bound keeps the top's registers together: port budgets count
 # from their mean, and registers on port paths must stay near it.
@@ -29,8 +19,8 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7
 set_propagated_clock [all_clocks]
 
 set leaves [register_leaves]
-dict for {inst terms} $sram_clocks {
-    connect_macro_clock $inst $terms $leaves BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+foreach entry $sram_gates {
+    attach_macro_clock_gate {*}$entry $leaves BUFx24_ASAP7_75t_R
 }
 
 # Port budgets follow the built tree, so the constraints are read again.
