@@ -25,7 +25,7 @@ label="four_state $name $reset_case"
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # inputs
-for input in "$design" "$cells" tb/reset/reset_x_tb.sv "$@"; do
+for input in "$design" "$cells" tb/reset/reset_x_tb.sv tb/reset/gated_clock_check.sv "$@"; do
     if [ ! -f "$input" ]; then
         echo "$label fail: $input is missing"
         exit 2
@@ -49,7 +49,7 @@ missing = [path for path in files if not os.path.isfile(path)]
 if missing:
     sys.exit("missing RTL: " + " ".join(missing))
 files += ["models/%s.sv" % macro for macro in design["macros"] if os.path.isfile("models/%s.sv" % macro)]
-files.append("tb/reset/reset_x_tb.sv")
+files += ["tb/reset/reset_x_tb.sv", "tb/reset/gated_clock_check.sv"]
 open(sys.argv[2], "w").write("\n".join(files) + "\n")
 print(design["top"])
 PYTHON
@@ -75,6 +75,14 @@ grep -E "^reset_|^RESET X" "$out/run.log"
 echo "reset_seconds $seconds"
 if [ $status -eq 0 ] && ! grep -q "^RESET X PASS $top $reset_case\$" "$out/run.log"; then
     status=1
+fi
+
+# every SRAM clock gate reports that its output was known from the release edge
+gates=$(grep -c "^GATED CLOCK KNOWN " "$out/run.log")
+echo "reset_gated_clocks_known $gates"
+if [ $status -eq 0 ] && [ "$gates" -eq 0 ]; then
+    echo "$label: no SRAM clock gate reported"
+    status=2
 fi
 # Unknown outputs that the run measured give exit 1, and a run that could
 # not finish gives exit 2.
