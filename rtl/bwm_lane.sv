@@ -163,10 +163,23 @@ module bwm_lane
     end
   end
 
+  // The lane keeps its own copy of the configuration's slot_valid, beside
+  // the descriptor register whose 96 input selects it drives, because the
+  // configuration's register sits at the centre of the partition.
+  logic slot_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_select <= 1'b0;
+    end else begin
+      slot_select <= slot_request;
+    end
+  end
+
   // a software access rides in the descriptor register: flow or port index
   // in bits 7:0, write data in bits 95:32
   always_ff @(posedge clk) begin
-    if (slot_valid) begin
+    if (slot_select) begin
       s1_desc <= {slot_data, 24'd0, slot_index};
     end else if (accept) begin
       s1_desc <= ing_desc;
