@@ -189,9 +189,13 @@ proc detach_macro_clock_gates {macros} {
         if {[[$inst getMaster] getName] ni $macros} {
             continue
         }
+        set anchor ""
         foreach term [$inst getITerms] {
             if {[[$term getMTerm] getName] ni {clk rclk wclk}} {
                 continue
+            }
+            if {$anchor eq ""} {
+                set anchor $term
             }
             set gate ""
             foreach pin [[$term getNet] getITerms] {
@@ -203,18 +207,18 @@ proc detach_macro_clock_gates {macros} {
                 error "[plain_name $inst] [[$term getMTerm] getName] has no clock gate"
             }
             [$gate findITerm CLK] disconnect
-            lappend gates [list $gate $term]
+            lappend gates [list $gate $term $anchor]
         }
     }
     return $gates
 }
 
 # Each gate goes beside the driver of the register leaf nearest to its
-# SRAM pin, and takes its clock from the net above that leaf, so that the
-# gate stands where a leaf buffer would and the SRAM is clocked with the
-# registers of that leaf.
-proc attach_macro_clock_gate {gate term leaves driver} {
-    lassign [$term getAvgXY] found x y
+# SRAM's first clock pin, and takes its clock from the net above that leaf,
+# so that the gate stands where a leaf buffer would and the SRAM is clocked
+# with the registers of that leaf.  Both gates of one SRAM share the leaf.
+proc attach_macro_clock_gate {gate term anchor leaves driver} {
+    lassign [$anchor getAvgXY] found x y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -247,5 +251,22 @@ proc attach_macro_clock_gate {gate term leaves driver} {
         if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
             [$pin getInst] swapMaster $strongest
         }
+    }
+}
+
+# A lane table read and a broadcast write of one entry at one edge must
+# return the old entry, and the SRAM's view has no arc between its clock
+# pins, so the write pin is clocked one buffer after the read pin.
+proc delay_table_write_clocks {gates buffer} {
+    foreach entry $gates {
+        lassign $entry gate term
+        if {[[[$term getInst] getMaster] getName] ne "fakeregfile_64x64" || [[$term getMTerm] getName] ne "wclk"} {
+            continue
+        }
+        set name [plain_name $gate]
+        set base [regsub -all {[^A-Za-z0-9_]} $name _]_write_delay
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/CLK] -buffer_name $base -net_name $base \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     }
 }

@@ -186,7 +186,7 @@ if {[catch {
         return inside
     }
     if {$level eq "bwm_quadrant"} {
-        set sides {ing_* west scan_in* west vrd_* east scan_out* east bc_* south rb_* south clk south rst_n south
+        set sides {ing_* west scan_in* west clk west vrd_* east scan_out* east bc_* south rb_* south rst_n south
             scan_mode south scan_en south}
     } else {
         set sides {ing_* west scan_in* west clk west rst_n west scan_mode west scan_en west vrd_* east scan_out* east

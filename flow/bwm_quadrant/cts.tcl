@@ -13,13 +13,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set sram_gates [detach_macro_clock_gates $macros]
 
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -max_slew 60 -max_skew $max_skew
+    -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -max_slew 60
 set_propagated_clock [all_clocks]
 
 set leaves [register_leaves]
 foreach entry $sram_gates {
     attach_macro_clock_gate {*}$entry $leaves BUFx24_ASAP7_75t_R
 }
+delay_table_write_clocks $sram_gates $table_write_delay
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -109,8 +109,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set_io_pin_constraint -pin_names [list scan_in\[$chain\]] -region left:$range
     set_io_pin_constraint -pin_names [list scan_out\[$chain\]] -region right:$range
 }
-set south [port_names {clk rst_n scan_mode scan_en bc_* rb_*}]
+set south [port_names {rst_n scan_mode scan_en bc_* rb_*}]
 set_io_pin_constraint -pin_names $south -region bottom:*
+
+# The clock enters on the west edge between lanes 1 and 2, nearest the lane
+# input registers.  From the south edge, the tree's long wires to lane 0
+# kept its input registers late at the fast corner as well as the slow
+# one, and their port paths could not meet hold and setup at once.
+set clock_pin_range [format "%.2f-%.2f" [expr {$die_height / 2 - 3.5}] [expr {$die_height / 2 + 3.5}]]
+set_io_pin_constraint -pin_names {clk} -region left:$clock_pin_range
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 
 # scan flops

@@ -19,10 +19,8 @@ set macro_channel 14.0
 set macro_halo {1.08 0.54}
 
 # clock tree
-# Skew bound, ps.  Unbounded, the tree builder clocked the lane input
-# registers 60 ps after the mean arrival that the lane budgets count from,
-# and their port paths then took hold buffers at the register pins.
-set max_skew 90
+# A lane table's write pin is clocked one buffer after its read pin.
+set table_write_delay BUFx2_ASAP7_75t_R
 
 # scan
 set scan_exclude {*reset_sync/* *u_sync/stage0*}
