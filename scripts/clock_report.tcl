@@ -159,6 +159,22 @@ if {[catch {
         error "no clock reaches a register of $level"
     }
 
+    # The port budgets count from the register nearest the mean arrival, as
+    # the constraints' helper picks it.  Its offset from the mean tells a
+    # moved reference from a slower path when a port's slack changes.
+    foreach name [dict keys $means] {
+        set words [at_mean_arrival $name]
+        set index [lsearch -exact $words -reference_pin]
+        if {$index < 0} {
+            error "no reference register for $name"
+        }
+        set pin [lindex $words [expr {$index + 1}]]
+        set time [latency $pin rise [dict get $rises $name]]
+        puts $channel "reference $name [plain [get_full_name $pin]] [ps $time]"
+        puts "clock_reference_${name}_$role [plain [get_full_name $pin]]"
+        figure clock_reference_offset_ps_${name}_$role [ps [expr {$time - [dict get $means $name]}]]
+    }
+
     # clock pins of the SRAMs and partitions against the registers' mean
     set instances {}
     foreach cell $hard {
@@ -187,6 +203,22 @@ if {[catch {
             require clock_slew_ps_${name}_${role}_$pin_label [expr {$slew <= $slew_limit}]
         }
     }
+    # A lane table read and a broadcast write of one entry at one edge must
+    # return the old entry, which the macro's view does not time: the read
+    # pin must be clocked first.
+    set lag_limit 0.0
+    if {[info exists table_write_lag_ps]} {
+        set lag_limit [expr {max($lag_limit, $table_write_lag_ps)}]
+    }
+    foreach instance [get_cells -quiet -filter "ref_name == fakeregfile_64x64"] {
+        set label [plain [get_full_name $instance]]
+        set read_pin [get_pins $label/rclk]
+        set write_pin [get_pins $label/wclk]
+        set lag [expr {[latency $write_pin rise 0.0] - [latency $read_pin rise 0.0]}]
+        figure clock_write_lag_ps_${role}_$label [ps $lag]
+        require clock_write_lag_ps_${role}_$label [expr {$lag > $lag_limit}]
+    }
+
     close $channel
     report_clock_latency -digits 1 >> $report
     report_clock_skew -setup -digits 1 >> $report
