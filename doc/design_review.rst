@@ -224,3 +224,61 @@ against the Interface and the 1.0 RTL.
        to read ``LINK_STATUS`` after every core reset.
      - ``+test=sublink_loss`` (a loss during a core reset sets no bit) in
        the 1.1 bench
+
+Release 1.2
+-----------
+
+The plan of the SRAM clock gates (Specification, Release 1.2) was worked
+through against the requirements, the plan, the Interface and the RTL
+before the release layout, with the gate's enable in the cycle of a
+same-flow bypass at distances 1 to 6, a broadcast write to a lane table in
+a cycle of reads, scan shift, each reset with the first access after it,
+and a four-state start. No fault was found in the gates' function: every
+enable is the port's own enable pin and comes from a register, and the
+bypass cases forward as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The first layout with the gates, built with a 90 ps skew bound on
+       the partition's tree, clocked ``u_lane0/s1_desc[26]`` 77 ps after
+       the lane budgets' reference at the fast corner, and ``ing_valid[0]``
+       missed hold by 58 to 72 ps. A skew bound limits the spread, not
+       where the lane input registers fall in it.
+     - The partition's ``clk`` pin moved to the west edge between lanes 1
+       and 2, beside the lane input registers, and the tree takes no skew
+       bound. The lane's slot select is a register of its own beside the
+       descriptor register.
+     - Flow eco stage (hold +5.4 ps, setup +5.3 ps) and the sign-off runs
+       in runs/
+   * - G2
+     - medium
+     - A broadcast write and a descriptor read of one lane table entry at
+       one edge: ``wclk`` reached the macro 1.6 to 7.2 ps before ``rclk``,
+       and the view has no arc between them, so the read could see the new
+       or a mixed word where the Interface gives the old one. The order was
+       the same in release 1.1.
+     - Both gates of one SRAM hang on one leaf, and a lane table's write
+       gate takes its clock through one more buffer.
+     - ``make clock-reports``: each lane table's write pin after its read
+       pin at both corners (``tests/cases/clock_report_table_write_lag.tcl``
+       refuses a lag beyond the tree)
+   * - G3
+     - low
+     - The plan said the gated clocks are known from the first edge of a
+       core reset; in the four-state run they are known from edge 2 in a
+       partition alone and from edge 5 to 8 at the top.
+     - Plan corrected (within 8 edges of ``rst_n`` sampled low, inside the
+       minimum reset length).
+     - Four-state runs: every gated clock known from the release edge
+       (``tests/cases/reset_x_gate_enable_unknown.sh`` refuses an unknown
+       enable)
+

@@ -541,7 +541,7 @@ The outline is 212.7 x 503.8 um (107,200 um², against the specification's
 quadrants 2 and 3, so the broadcast from the band reaches each quadrant
 across at most one other. Quadrants 2 and 3 are placed mirrored north to
 south (MX), so that the partition's south edge, which carries ``bc_``,
-``rb_``, ``clk``, ``rst_n`` and the scan controls, faces the band in
+``rb_``, ``rst_n`` and the scan controls, faces the band in
 quadrants 1 and 2 and faces the channel between the quadrants in quadrants 0
 and 3.
 
@@ -617,7 +617,8 @@ Pins
      - M5
    * - partition
      - west
-     - ``ing_`` (392), ``scan_in``
+     - ``ing_`` (392), ``scan_in``, and ``clk`` at mid-height between lanes 1
+       and 2 (from release 1.2)
      - M4
    * - partition
      - east
@@ -625,14 +626,23 @@ Pins
      - M4
    * - partition
      - south
-     - ``bc_`` (90), ``rb_`` (70), ``clk``, ``rst_n``, ``scan_mode``,
-       ``scan_en``
+     - ``bc_`` (90), ``rb_`` (70), ``rst_n``, ``scan_mode``, ``scan_en``
      - M5
 
 The top's west and east pins are placed at the height of the partition pins
 they connect to, so the order follows the mirroring of quadrants 2 and 3. The
 densest edge is a quadrant's west side with about 404 pins in 92 um, one pin
 in every 4.7 M4 tracks.
+
+The partition's ``clk`` pin stood on the south edge up to release 1.1. The
+lane input registers at the west edge, lane 0's most, then sat at the end
+of the tree's longest wires. Wire delay does not shrink at the fast corner
+as cell delay does, so these registers were clocked about 16 ps after the
+mean arrival at both corners. The lane inputs may change 40 ps before the
+mean, so their paths took hold buffers whose delay grows about threefold
+from the fast to the slow corner, and at the descriptor register's input
+pins these buffers also delayed the software slot's select. With ``clk``
+on the west edge the lane input registers are the nearest to the pin.
 
 Layers and clock trunks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -766,8 +776,13 @@ Every enable was already the port's enable pin, so each SRAM sees exactly
 the clock edges at which it read or wrote before. The macro models hold
 their read data while the read enable is low, so a gated read pin gives
 the same data as before. A read and a write of one address at one edge
-still return the old word, because the read and write pins keep separate
-gates fed from the same leaf. The same-flow bypass is unchanged: the read
+must still return the old word, and the SRAM views time no arc between the
+two clock pins. The read and write gates of one SRAM therefore hang on the
+same leaf, and a lane table's write gate takes its clock through one more
+buffer, so that its write pin is clocked after its read pin at both
+corners. The bucket banks need no such order, because the one read that can
+meet a write of its own address (distance 5) is always forwarded and its
+SRAM data unused. The same-flow bypass is unchanged: the read
 that it replaces still takes place, and the forwarded balance comes from
 the pipeline's registers.
 
@@ -780,10 +795,13 @@ of that leaf. Its enable comes from registers in the same lane (or, at the
 top, in the recompute engine) and has most of a cycle.
 
 In shift the gates are forced on, so the SRAMs are clocked as before and
-take no part in the chains. After a core reset the enable registers are
-cleared at the first clock edge of the reset, and memory initialization
-then writes every word through the open write gates. A gate's output is
-unknown only until that first edge.
+take no part in the chains. A core reset clears the enable registers
+within the first 8 edges at which ``rst_n`` is sampled low (2 in a
+partition alone, up to 8 at the top, where the reset reaches the
+partitions through the reset pipeline), well inside the minimum reset
+length, and memory initialization then writes every word through the open
+write gates. The four-state run holds every gated clock known from the
+release edge on.
 
 Estimate
 ~~~~~~~~
@@ -829,8 +847,8 @@ Risks
   the bucket read-modify-write loop runs through the SRAM's read data in
   stage 2.
 * Scan: the logic in front of a gate's enable is not observed by the chains.
-* Reset and four-state start: a gated clock is unknown until the first
-  clock edge inside a reset clears the enable registers.
+* Reset and four-state start: a gated clock is unknown until the reset
+  has cleared the enable registers.
 * Test: the locked testbench and its workload run unchanged, so the power
   figures compare directly.
 
