@@ -63,3 +63,8 @@ reason = "scan flops and chains are put in after the floorplan"
 what = "unread_input"
 names = ["scan_mode"]
 reason = "no partition logic depends on scan mode: its reset is a plain input on clk in both modes and its clock gates take scan_en; the port keeps the partition's scan interface equal to the top's"
+
+# release 1.2: at least 20% below release 1.1's 117.2 mW (run R10)
+[[goal]]
+figure = "power_mw"
+max = 93.8

@@ -95,3 +95,8 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
     "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]",
     "s_axi_arprot[2]", "s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "AXI4-Lite inputs that the register map does not use: every access is a whole aligned word, so the two low address bits and the write strobes are ignored, and no register depends on the protection type (Interface, AXI4-Lite registers)"
+
+# release 1.2: at least 20% below release 1.1's 498.4 mW (run R10)
+[[goal]]
+figure = "power_mw"
+max = 398.7
