@@ -82,9 +82,14 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
+# the release and the commit that the views were built from
+RELEASE := 1.2
+RELEASE_COMMIT = $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
-	tclsh scripts/handoff_manifest.tcl flow/handoff.tsv $(HANDOFF) $(HANDOFF)/manifest.tsv
+	tclsh scripts/handoff_manifest.tcl flow/handoff.tsv $(HANDOFF) $(HANDOFF)/manifest.tsv \
+		"release $(RELEASE), commit $(RELEASE_COMMIT)"
 
 # setup and hold of each mode and corner, one session each, on the hand-off's
 # copies; the whole target renews the hand-off and its manifest first

@@ -1,8 +1,8 @@
-# usage: tclsh scripts/handoff_manifest.tcl LIST FOLDER MANIFEST
+# usage: tclsh scripts/handoff_manifest.tcl LIST FOLDER MANIFEST [RELEASE]
 # LIST has a row for each file of FOLDER, a path or glob pattern and a
 # note.  Every row must match a file that is not empty, and every file in
 # the folders that the rows name must match a row.
-lassign $argv list_file folder manifest
+lassign $argv list_file folder manifest release
 foreach path [list $list_file $folder] {
     if {![file exists $path]} {
         puts "ERROR missing $path"
@@ -66,6 +66,9 @@ if {[llength $failures]} {
     exit 1
 }
 set channel [open $manifest.part w]
+if {$release ne ""} {
+    puts $channel "# levin-bwm $release"
+}
 puts $channel "file\tbytes\tsha256\tnote"
 dict for {path note} $listed {
     set sum [lindex [exec sha256sum $path] 0]
