@@ -33,8 +33,9 @@ From north to south the block holds quadrants 0 and 1, the band and
 quadrants 2 and 3. The band holds the top's logic and its three SRAMs.
 Quadrants 0 and 1 are placed unrotated (R0), and quadrants 2 and 3 are
 mirrored north to south (MX), so that the partition's south edge, which
-carries its broadcast, read-back, clock, reset and scan control pins, faces
-the band in quadrants 1 and 2. The partition is 193 x 93 um (17,895 um² in
+carries its broadcast, read-back, reset and scan control pins, faces
+the band in quadrants 1 and 2. From release 1.2 the partition's clock pin
+stands on its west edge between lanes 1 and 2. The partition is 193 x 93 um (17,895 um² in
 R9). Channels surround the partitions and hold the top's port buffers, and
 the widest is 10.24 um (layout check in R9).
 
@@ -365,7 +366,18 @@ From release 1.1 a sublink loss sets ``IRQ_STATUS`` bit 7 as well as bit 6,
 and a recovery sets bit 6 alone, so an interrupt handler can tell which way
 a sublink went without comparing ``LINK_STATUS`` with a copy of its own.
 Software that must run on both releases reads the ``ID`` register first
-(0x4C420100 for 1.0, 0x4C420101 for 1.1).
+(0x4C420100 for 1.0, 0x4C420101 for 1.1). Release 1.2 has the function
+and the register map of 1.1 and keeps ``ID`` at 0x4C420101, so software
+treats it as 1.1.
+
+A chip tells a 1.2 block from a 1.1 block by its views, not by software.
+The hand-off manifest of 1.2 opens with the line ``# levin-bwm release 1.2,
+commit ...``, which 1.1's lacks, and its files' SHA-256 differ. In the 1.2
+netlists every SRAM clock pin is driven by an ``ICGx8DC_ASAP7_75t_R`` cell
+(instances ``u_read_gate``, ``u_write_gate`` or ``u_gate`` of
+``bwm_macro_clock_gate``), where 1.1 drove it from a clock buffer, and the
+partition's LEF has its ``clk`` pin on the west edge instead of the south
+edge.
 
 After an AXI reset alone, only the AXI-domain registers (``IRQ_ENABLE``,
 ``TICK_DIV``, ``SCRATCH``) need to be written again.
