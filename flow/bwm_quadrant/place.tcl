@@ -4,7 +4,10 @@ source flow/bwm_quadrant/setup.tcl
 open_stage pdn
 
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# Placement repair takes no SLVT cells, since the placement still has ample
+# slack and the later stages keep them for the paths that need them.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_SL}
 
 # first placement for the chain order
 global_placement -skip_io -density 0.70
