@@ -213,10 +213,12 @@ proc detach_macro_clock_gates {macros} {
     return $gates
 }
 
-# Each gate goes beside the driver of the register leaf nearest to its
-# SRAM's first clock pin, and takes its clock from the net above that leaf,
-# so that the gate stands where a leaf buffer would and the SRAM is clocked
-# with the registers of that leaf.  Both gates of one SRAM share the leaf.
+# Each gate takes its clock from the net above the register leaf nearest
+# to its SRAM's first clock pin, so that it stands in the tree where a leaf
+# buffer would and the SRAM is clocked with the registers of that leaf.  Both
+# gates of one SRAM share the leaf.  The gate goes beside the SRAM pin, so
+# that the strong driver of the net above the leaf carries the long wire
+# and the gate's own output stays short.
 proc attach_macro_clock_gate {gate term anchor leaves driver} {
     lassign [$anchor getAvgXY] found x y
     set best ""
@@ -244,7 +246,8 @@ proc attach_macro_clock_gate {gate term anchor leaves driver} {
         error "no net above the clock leaf [$best getName]"
     }
     [$gate findITerm CLK] connect $parent
-    $gate setLocation $best_x $best_y
+    lassign [$term getAvgXY] found pin_x pin_y
+    $gate setLocation $pin_x $pin_y
     $gate setPlacementStatus PLACED
     set strongest [[ord::get_db] findMaster $driver]
     foreach pin [$parent getITerms] {
@@ -269,4 +272,34 @@ proc delay_table_write_clocks {gates buffer} {
         insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/CLK] -buffer_name $base -net_name $base \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     }
+}
+
+# SLVT cells on paths with slack to spare become LVT cells of the same size,
+# which leak less; the repair that follows may take some back.
+proc relax_threshold_voltage {margin} {
+    set db [ord::get_db]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master]} {
+            continue
+        }
+        set slack ""
+        foreach pin [get_pins -quiet -of_objects [get_cells [plain_name $inst]] -filter "direction == output"] {
+            set value [get_property $pin slack_max]
+            if {$slack eq "" || $value < $slack} {
+                set slack $value
+            }
+        }
+        if {$slack eq "" || $slack < $margin} {
+            continue
+        }
+        set relaxed [$db findMaster [regsub {_SL$} $master _L]]
+        if {$relaxed eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $relaxed
+        incr swapped
+    }
+    puts "relax_threshold_voltage: $swapped SLVT cells with $margin ps to spare became LVT"
 }

@@ -12,7 +12,25 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+relax_threshold_voltage $vt_relax_margin_eco
 repair_timing -setup -hold -setup_margin 5 -hold_margin 5
+
+# Setup repair can leave a rebuffered net over the slew limit.
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco.drc.txt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+
+# A second round on the routed wires, read back from SPEF, since the
+# repair's timer takes an extraction only that way: slew and hold misses
+# that the first round's estimates hid are mended on the real wires.
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/eco_round.spef
+read_spef $build/eco_round.spef
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco.drc.txt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]

@@ -4,10 +4,7 @@ source flow/bwm_quadrant/setup.tcl
 open_stage pdn
 
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-
-# Placement repair takes no SLVT cells, since the placement still has ample
-# slack and the later stages keep them for the paths that need them.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # first placement for the chain order
 global_placement -skip_io -density 0.70
@@ -25,6 +22,9 @@ detailed_placement
 # setup repair on ideal clocks
 estimate_parasitics -placement
 report_stage place_unrepaired
+repair_timing -setup
+relax_threshold_voltage $vt_relax_margin_place
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement

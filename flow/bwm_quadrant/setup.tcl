@@ -22,6 +22,11 @@ set macro_halo {1.08 0.54}
 # A lane table's write pin is clocked one buffer after its read pin.
 set table_write_delay BUFx2_ASAP7_75t_R
 
+# threshold voltage
+# setup slack, ps, above which an SLVT cell becomes LVT
+set vt_relax_margin_place 60.0
+set vt_relax_margin_eco 30.0
+
 # scan
 set scan_exclude {*reset_sync/* *u_sync/stage0*}
 set scan_domains {}
