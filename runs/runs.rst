@@ -378,3 +378,5 @@ Records
    ci
    sublink_loss_bench
    sublink_loss_eco
+   power
+   power_closure

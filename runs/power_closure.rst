@@ -1,0 +1,119 @@
+Release 1.2 closure (Q1 to Q10, T1 and T2)
+==========================================
+
+These runs laid out the partition anew from the 1.1 sources with the SRAM
+clock gates, and then the top on the partition's views. Each partition run
+was ``make THREADS=7 eco-bwm_quadrant`` (or 8) from synthesis, about five
+minutes, and the decisive ones were followed by ``signoff run
+signoff/bwm_quadrant.toml --only slack,electrical``. Flow figures are the
+flow's own after the ECO stage, with both corners loaded; sign-off figures
+are the command's, one corner a session on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flow setup / hold (ps)
+     - Sign-off setup / hold (ps)
+   * - Q1 (73c0d12)
+     - SRAM clock gates, gate beside the leaf driver; 90 ps skew bound
+     - +5.4 / -72.1
+     - not run
+   * - Q2 (trial)
+     - no skew on purpose (``-max_skew 0``), hold padding on each lane port
+     - +1.4 / -58.2
+     - not run
+   * - Q3 (trial)
+     - no skew bound, hold padding on each lane port
+     - +5.1 / -52.7
+     - not run
+   * - Q4 (trial on 76f33f7)
+     - lane's own slot select register, no skew bound, no padding
+     - +4.4 / -16.2
+     - not run
+   * - Q5 (792978c)
+     - as Q4 with the partition's ``clk`` pin on the west edge
+     - +5.3 / +5.4
+     - +13.2 / +10.4, power 67.6 mW
+   * - Q6 (trial)
+     - as Q4 with ``clk`` at the west end of the south edge
+     - +5.2 / -2.8
+     - not run
+   * - Q7 (8926c7d)
+     - as Q5, placement repair without SLVT cells
+     - +5.1 / +4.8
+     - +1.2 / +7.4
+   * - Q8 (trial)
+     - as Q5, each gate beside its SRAM pin
+     - +5.4 / +7.6
+     - +12.2 / +8.1, electrical failed (6 pins, 215 ps on one rebuffered net)
+   * - Q9 (trial)
+     - as Q8, placement repair without SLVT cells
+     - +5.6 / +5.0
+     - +4.3 / +8.6
+   * - Q10 (trial)
+     - as Q8, SLVT cells with setup slack to spare become LVT after
+       placement (60 ps) and in the ECO stage (30 ps), and a slew repair
+       after the ECO's setup repair
+     - +2.5 / +1.1
+     - +11.2 / -1.2 (one lane input), electrical failed (6 pins)
+   * - Q11 (trial)
+     - as Q10 with a second ECO round on the routed wires read back from
+       SPEF
+     - +5.4 / +0.3
+     - +11.7 / -1.3 (``ing_desc[15]``), electrical passes
+
+The top was laid out on the views of Q5 (T1: flow +16.6 / +12.4 ps,
+sign-off +16.0 / +12.2 ps) and of Q7 (T2: sign-off setup failed
+``min_period`` at ``u_quadrant0/clk`` by 4.9 ps, since the partition's own
+setup slack of +1.2 ps is the period check at its clock pin in its view).
+
+Lane input hold (Q1 to Q6)
+--------------------------
+
+In release 1.1 the partition's hand-off timing put its worst setup path
+from ``u_config/slot_valid[0]`` through nine repair buffers into
+``u_lane0/s1_desc[95]``, ending in three hold buffers of 124 ps at SS
+aged. Read on the routed 1.1 layout with those buffers taken out, the
+endpoint's hold path comes from ``ing_desc[95]``: the lane inputs may
+change 40 ps before the mean clock arrival, and ``s1_desc[95]`` was clocked
+31 ps after the mean at FF fresh (161 against 130 ps), so the port path
+missed hold by 24 ps. The repair put its buffers at the register's input
+pin, which the software slot's select also passes.
+
+The partition's ``clk`` pin stood near the middle of its south edge, and
+lane 0's input registers in the north-west corner were the farthest
+registers of the tree. A 90 ps skew bound (Q1) did not place them; it made
+the spread 91 ps and ``ing_valid[0]`` missed hold by 72 ps. Padding on
+each lane port's own net (Q2, Q3) moved the miss to setup on the same
+ports, since those buffers grow about threefold from FF to SS. The fixes
+that held were a slot select register in each lane beside its descriptor
+register (Q4) and the ``clk`` pin on the west edge between lanes 1 and 2
+(Q5), where the lane input registers are the nearest to the pin. In Q5 the
+lane input registers of lanes 1 to 3 sit within 6 ps of the mean at FF and
+the port paths met hold and setup together.
+
+SLVT share and the ECO stage (Q7 to Q11)
+----------------------------------------
+
+Q5 had 8.0% SLVT among its placed cells and 7.2% in its final netlist,
+against 7.5% and 6.9% in release 1.1. Barring SLVT from placement repair
+(Q7, Q9) cut the share to 1.2% but cost the partition 8 to 11 ps of
+sign-off setup. Q10 instead turns SLVT cells with setup slack to spare into
+LVT cells of the same size (3,704 after placement, 3,239 in the ECO stage),
+and lets the repair that follows take back what a path needs: 2.5% placed,
+7.2% final.
+
+Q8 and Q10 failed the slew limit at sign-off on a few rebuffered nets that
+the flow's own timer did not see, because the ECO stage repaired on wire
+estimates: the timer takes an extraction only when it is read back from
+SPEF. Q11 adds a second round after the ECO's detailed route, on the routed
+wires read back from SPEF, which cleared the slew misses.
+
+Q12 raised the hold margin of the ECO's second round from 5 to 10 ps. Sign-off
+setup is +11.8 ps and electrical passes, but one lane input path still
+misses hold at FF fresh by 1.4 ps (``ing_desc[15]`` to
+``u_lane0/s1_desc[15]``), which the flow times at +0.3 ps. It stands in
+``signoff/pending``. The next step is a scripted hold repair of that pin on
+the sign-off SPEF, not yet run.

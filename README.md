@@ -26,9 +26,37 @@ The runs are recorded in [runs/signoff.rst](runs/signoff.rst).
 
 RTL freeze: the RTL and SRAM models of release 1.0 are frozen at commit
 c6dec99, with one later change (9e260a9) that arms the throttle's counter
-check at the first reset. Release 1.1 changes the top's RTL only through the
-patch in `eco/`, which make applies to a copy, so `rtl/` still builds the
-1.0 layout from which the 1.1 top is made.
+check at the first reset. Release 1.1 (tag v1.1) made its change to the top
+as an ECO with patches applied to a copy. From release 1.2 on, `rtl/` and
+`tb/` hold the 1.1 function directly, and the testbench is the locked 1.1
+testbench.
+
+## Release 1.2 (in progress)
+
+Release 1.2 keeps the 1.1 function and register map (`ID` 0x4C420101) and
+aims at 20% less power: at most 93.8 mW for the partition and 398.7 mW for
+the top (goals in `signoff/*.toml`). Both levels are laid out anew from the
+1.1 sources. It is **not released**: no release run has been made yet.
+
+- Every SRAM clock pin is gated by its own port enable through
+  `bwm_macro_clock_gate`, since the SRAM views charge clock energy on every
+  edge ([runs/power.rst](runs/power.rst) has R10's breakdown by unit).
+  On the trial layout Q5 the partition's sign-off power is 67.6 mW
+  (117.2 mW in R10, 42% less); the top is estimated at about 290 mW and
+  has not been measured.
+- The partition's `clk` pin moved to its west edge, each lane has its own
+  slot select register, SLVT cells with slack to spare become LVT, and the
+  ECO stage repairs a second time on the routed wires
+  ([runs/power_closure.rst](runs/power_closure.rst)).
+- Sign-off checks on the current layouts (`--only slack,electrical`):
+  partition setup +11.8 ps, hold -1.4 ps on one lane input path at FF (run
+  Q12, listed in `signoff/pending`); the top on the views of Q5 gave
+  setup +16.0 ps and hold +12.2 ps (T1).
+- The design review of the change is in
+  [doc/design_review.rst](doc/design_review.rst) (G1 to G3).
+
+Releases 1.0 and 1.1 are rebuilt from their tags: `git checkout v1.0` or
+`git checkout v1.1`, then `make signoff` (1.1 with its ECO stage).
 
 ## Release 1.1
 
@@ -37,17 +65,17 @@ a synchronized `link_up` bit falls, `IRQ_ENABLE` bit 7 lets it into `irq`,
 and `ID` reads 0x4C420101. It was made as a functional ECO on the routed 1.0
 top, and the partition is the one of 1.0.
 
-- The RTL and testbench changes are `eco/sublink_loss_rtl.patch` and
-  `eco/sublink_loss_tb.patch`. `make eco-sources` applies them to a copy
-  under `build/eco/src`, which `designs/levin_bwm_eco.json` describes.
-- The stage `flow/levin_bwm/sublink_loss.tcl` starts from the top's routed
+- The RTL and testbench changes were patches in `eco/` at tag v1.1,
+  applied by `make eco-sources` to a copy; main now carries them in `rtl/`
+  and `tb/`.
+- At tag v1.1, the stage `flow/levin_bwm/sublink_loss.tcl` starts from the top's routed
   1.0 database and copies in the fan-in cones of the seven registers that
   change, taken from the synthesized 1.1 netlist by `scripts/eco_cones.py`.
   It added 235 cells (4 registers, 195 gates, 36 repair buffers and gates),
   removed 11 1.0 gates that drove nothing afterwards, moved or resized no
   1.0 cell, and routed 836 nets again
   ([runs/sublink_loss_eco.rst](runs/sublink_loss_eco.rst)).
-- `signoff/levin_bwm_eco.toml` signs off the 1.1 top: the same limits as
+- At tag v1.1, `signoff/levin_bwm_eco.toml` signs off the 1.1 top: the same limits as
   1.0, `[frozen]` on the 1.0 layout (ports, placement, pins, outline, the 11
   removed cells listed with their reason) and goals of its own (no 1.0 cell
   moved or resized). `signoff/levin_bwm.toml` stays the configuration of
@@ -100,6 +128,7 @@ Figures are from the release 1.1 run R10 unless the run column says otherwise. T
 | Coverage | 90% lines and branches | partition 100% / 99.28%, top 100% / 98.84% (1.1 bench) | R10 |
 | Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 29 / 20 (1.1) | R10 |
 | ECO on the released top | no 1.0 cell moved or resized, `frozen` and `equiv` pass | 235 cells added, 11 removed, 0 moved, 0 resized, 836 nets routed again; `frozen` and `equiv` pass | R10 |
+| Power at the workload | release 1.2: at most 93.8 mW partition, 398.7 mW top (20% below R10) | R10: 117.2 mW partition (87.9 mW of it SRAMs), 498.4 mW top ([runs/power.rst](runs/power.rst)); 1.2 trial layout Q5: partition 67.6 mW, top not yet measured | R10, Q5 |
 | Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R10 |
 | CI time | aim 30 minutes | 40 min 43 s on the rehearsal at 851a28d with the 1.1 ECO and swap on (26 min 38 s at 5bb3a0d for 1.0) | [runs/ci.rst](runs/ci.rst) |
 
@@ -119,8 +148,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs two lanes side
 by side ([runs/ci.rst](runs/ci.rst)). One runs the sign-off command's lock,
 design, testbench and coverage checks at both levels, the four-state reset
 run and the top's mutation check. The other runs the flow at full size
-through detailed routing, ECO and GDS at both levels and the release 1.1
-ECO on the top; the sign-off command's early check on each placed layout; the layout check of the floorplan and
+through detailed routing, ECO and GDS at both levels; the sign-off command's early check on each placed layout; the layout check of the floorplan and
 scan targets and the clock-layer report; an equivalence proof of each final
 netlist against its RTL; the sign-off command's layout and timing checks on
 each routed level (`make routed`); the scan shift through every chain; flat
@@ -129,10 +157,10 @@ IR drop (`make ir-top`); and the partition's mutation check. An own check
 whose miss is listed in `signoff/pending` passes CI with a note; any other
 failure fails it.
 
-Every top-level check judges release 1.1 (`signoff/levin_bwm_eco.toml`
-and the ECO's results in `build/levin_bwm_eco/`).
+On main every check judges the 1.2 layouts in `build/LEVEL/`; release
+1.1's checks are those of its tag.
 
-`make signoff` rebuilds both levels to GDS, the ECO included, and runs the
+`make signoff` rebuilds both levels to GDS and runs the
 sign-off command whole on the partition, beside it the project's own
 checks, and then on the top (`SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`). It took 76 minutes in R10. The top's mutation check runs an analysis and a proof of
@@ -140,9 +168,7 @@ about 23 GB each side by side, so a machine of 48 GB needs about 32 GB of
 swap, or the system ends the analysis.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` (and `floorplan`,
-`pdn`, `cts`, `route`, `eco`, `gds`), `make eco-sources`, `make
-synth-levin_bwm_eco`, `make eco-levin_bwm` and `make gds-levin_bwm_eco`
-(release 1.1), `make abstract-bwm_quadrant`,
+`pdn`, `cts`, `route`, `eco`, `gds`), `make abstract-bwm_quadrant`,
 `make pictures`, `make handoff` (the views for chip integration, with a
 manifest, in `build/handoff/`), `make timing-reports` (setup and hold of
 each level, mode and corner on those views, in `build/timing_reports/`) and
