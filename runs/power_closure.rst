@@ -117,3 +117,19 @@ misses hold at FF fresh by 1.4 ps (``ing_desc[15]`` to
 ``u_lane0/s1_desc[15]``), which the flow times at +0.3 ps. It stands in
 ``signoff/pending``. The next step is a scripted hold repair of that pin on
 the sign-off SPEF, not yet run.
+
+The top was laid out again on the views of Q12 (T3, ``make THREADS=6
+gds-levin_bwm``): flow +25.1 / +11.8 ps, sign-off ``--only
+slack,electrical`` setup +27.3 ps and hold +12.1 ps, electrical passes.
+The top is no longer tied to the port budgets' reference register that
+moved in 1.1; the clock report names it and its offset from the mean
+(``u_recompute/base_rate[928]``, +0.1 ps at SS aged).
+
+Own checks on Q12 and T3 (``make THREADS=3 checks clock-reports``): the
+layout checks and clock layers pass at both levels, and the clock reports
+pass. Each lane table's write pin is clocked 50.1 to 53.0 ps after its read
+pin at SS aged and about 22 ps at FF fresh, and
+``tests/cases/clock_report_table_write_lag.tcl`` (a lag of 500 ps asked)
+made the report fail at all four lane tables, as it should. Not run on
+these layouts: the whole sign-off, power, flat timing, scan shift, IR,
+equivalence (last proved on Q7's netlists) and the mutation checks.

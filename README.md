@@ -50,8 +50,8 @@ the top (goals in `signoff/*.toml`). Both levels are laid out anew from the
   ([runs/power_closure.rst](runs/power_closure.rst)).
 - Sign-off checks on the current layouts (`--only slack,electrical`):
   partition setup +11.8 ps, hold -1.4 ps on one lane input path at FF (run
-  Q12, listed in `signoff/pending`); the top on the views of Q5 gave
-  setup +16.0 ps and hold +12.2 ps (T1).
+  Q12, listed in `signoff/pending`); the top on Q12's views gives setup
+  +27.3 ps and hold +12.1 ps (T3).
 - The design review of the change is in
   [doc/design_review.rst](doc/design_review.rst) (G1 to G3).
 
