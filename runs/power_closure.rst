@@ -133,3 +133,6 @@ pin at SS aged and about 22 ps at FF fresh, and
 made the report fail at all four lane tables, as it should. Not run on
 these layouts: the whole sign-off, power, flat timing, scan shift, IR,
 equivalence (last proved on Q7's netlists) and the mutation checks.
+
+On Q12's netlist the partition's mutation check passed
+(``make mutants-bwm_quadrant``, 532 s); its power is in the power record.
