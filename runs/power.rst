@@ -82,3 +82,31 @@ Of the rest, the registers of the lane pipelines and the throttle array
 dominate (sequential 17.5 mW), and the clock tree is 6.5 mW. Leakage is
 1.6 mW in all, so a swap to higher-threshold cells can save little at the
 typical corner.
+
+Release 1.2 trial layout (Q12)
+------------------------------
+
+``signoff run signoff/bwm_quadrant.toml --only power`` on the partition of
+run Q12, with the SRAM clock gates, gave ``power_mw`` 67.1, 42.7% below
+R10 and under the goal of 93.8 mW. The SRAM rows fell to what the plan
+estimated (bucket banks 48.5 to 15.0 mW, lane tables 24.3 to 7.8 mW); the
+other units are within 0.3 mW of R10. The top's power has not been
+measured on the new layouts; it needs the partition's whole sign-off run.
+
+    =====================================================  =====  ========  =========  =======  ========  ======
+    unit                                                   cells  internal  switching  leakage  total mW  share
+    =====================================================  =====  ========  =========  =======  ========  ======
+    lane pipeline (bucket loop, refill, match, age flags)  40883  12.99     2.69       0.04     15.72     23.4%
+    SRAM bucket banks (fakeregfile_128x64)                 8      14.00     0.02       1.03     15.04     22.4%
+    SRAM lane tables (fakeregfile_64x64)                   4      7.16      0.08       0.52     7.76      11.6%
+    clock network (tree, SRAM clock buffers, clock gates)  418    1.70      4.55       0.00     6.25      9.3%
+    throttle array                                         21719  4.18      0.43       0.03     4.64      6.9%
+    tagger                                                 3111   0.66      0.24       0.00     0.91      1.4%
+    port and repair buffers with no named load             3793   0.19      0.62       0.00     0.81      1.2%
+    broadcast input and configuration                      3709   0.54      0.16       0.01     0.70      1.0%
+    time base, reset, initialisation and error collection  373    0.09      0.02       0.00     0.11      0.2%
+    stated macro power, 8 x fakeregfile_128x64 at 1.5 mW   8                                    12.00     17.9%
+    stated macro power, 4 x fakeregfile_64x64 at 0.8 mW    4                                    3.20      4.8%
+    =====================================================  =====  ========  =========  =======  ========  ======
+    total                                                                                       67.14     100.0%
+    =====================================================  =====  ========  =========  =======  ========  ======

@@ -41,8 +41,8 @@ the top (goals in `signoff/*.toml`). Both levels are laid out anew from the
 - Every SRAM clock pin is gated by its own port enable through
   `bwm_macro_clock_gate`, since the SRAM views charge clock energy on every
   edge ([runs/power.rst](runs/power.rst) has R10's breakdown by unit).
-  On the trial layout Q5 the partition's sign-off power is 67.6 mW
-  (117.2 mW in R10, 42% less); the top is estimated at about 290 mW and
+  On the trial layout Q12 the partition's sign-off power is 67.1 mW
+  (117.2 mW in R10, 42.7% less); the top is estimated at about 290 mW and
   has not been measured.
 - The partition's `clk` pin moved to its west edge, each lane has its own
   slot select register, SLVT cells with slack to spare become LVT, and the
@@ -128,7 +128,7 @@ Figures are from the release 1.1 run R10 unless the run column says otherwise. T
 | Coverage | 90% lines and branches | partition 100% / 99.28%, top 100% / 98.84% (1.1 bench) | R10 |
 | Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 29 / 20 (1.1) | R10 |
 | ECO on the released top | no 1.0 cell moved or resized, `frozen` and `equiv` pass | 235 cells added, 11 removed, 0 moved, 0 resized, 836 nets routed again; `frozen` and `equiv` pass | R10 |
-| Power at the workload | release 1.2: at most 93.8 mW partition, 398.7 mW top (20% below R10) | R10: 117.2 mW partition (87.9 mW of it SRAMs), 498.4 mW top ([runs/power.rst](runs/power.rst)); 1.2 trial layout Q5: partition 67.6 mW, top not yet measured | R10, Q5 |
+| Power at the workload | release 1.2: at most 93.8 mW partition, 398.7 mW top (20% below R10) | R10: 117.2 mW partition (87.9 mW of it SRAMs), 498.4 mW top ([runs/power.rst](runs/power.rst)); 1.2 trial layout Q12: partition 67.1 mW, top not yet measured | R10, Q12 |
 | Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R10 |
 | CI time | aim 30 minutes | 40 min 43 s on the rehearsal at 851a28d with the 1.1 ECO and swap on (26 min 38 s at 5bb3a0d for 1.0) | [runs/ci.rst](runs/ci.rst) |
 
