@@ -303,3 +303,83 @@ proc relax_threshold_voltage {margin} {
     }
     puts "relax_threshold_voltage: $swapped SLVT cells with $margin ps to spare became LVT"
 }
+
+# worst hold slack at the fast corner and worst setup slack at the slow
+# corner, into a pin or through it
+proc corner_slack {side how pin} {
+    set corner [expr {$side eq "min" ? "fast" : "slow"}]
+    set paths [find_timing_paths -path_delay $side -corner $corner -$how $pin]
+    if {$paths eq ""} {
+        return 1e6
+    }
+    get_property [lindex $paths 0] slack
+}
+
+# buffers and delay cells on a path, from its end back, as {cell pin}
+proc path_buffers {path} {
+    set found {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|HB)} [get_property [get_lib_cells -of_objects $cell] name]]} {
+            set found [linsert $found 0 [list $cell $pin]]
+        }
+    }
+    return $found
+}
+
+# Port paths into registers that share their input pin with other branches,
+# as at a lane's descriptor register, where the port's branch needs hold
+# delay and the slot select's branch has little setup slack: the repair
+# puts its buffers at the shared pin or on one branch, and leaves ends
+# short of either margin.  Each buffer on such an end's worst path, from
+# the register back, becomes the cell of the candidates (delay cells and
+# LVT buffers among them) that gains the most on the short side, while
+# the other side through that buffer, and the design's worst slack of that
+# side, stay at their margins.  Hold ends are taken first, then setup ends.
+proc balance_port_windows {hold_margin setup_margin candidates} {
+    set swapped 0
+    foreach {side other margin other_margin} [list min max $hold_margin $setup_margin max min $setup_margin $hold_margin] {
+        set corner [expr {$side eq "min" ? "fast" : "slow"}]
+        set floor [expr {min([worst_slack -$other], $other_margin)}]
+        foreach end [find_timing_paths -path_delay $side -corner $corner -slack_max $margin \
+                         -group_path_count 2000 -endpoint_path_count 1] {
+            set end_pin [get_property $end endpoint]
+            set slack [corner_slack $side to $end_pin]
+            foreach entry [path_buffers $end] {
+                if {$slack >= $margin} {
+                    break
+                }
+                lassign $entry cell pin
+                set original [get_property [get_lib_cells -of_objects $cell] name]
+                set best $original
+                set best_slack $slack
+                foreach candidate $candidates {
+                    if {$candidate eq $original} {
+                        continue
+                    }
+                    replace_cell $cell $candidate
+                    set trial [corner_slack $side to $end_pin]
+                    if {$trial > $best_slack && [corner_slack $other through $pin] >= $other_margin
+                        && [worst_slack -$other] >= $floor} {
+                        set best $candidate
+                        set best_slack $trial
+                    }
+                }
+                replace_cell $cell $best
+                if {$best ne $original} {
+                    puts [format "balance_port_windows: %s %s %s -> %s, %s slack at %s %.1f -> %.1f ps" \
+                              $side [get_full_name $cell] $original $best [expr {$side eq "min" ? "hold" : "setup"}] \
+                              [get_full_name $end_pin] $slack $best_slack]
+                    set slack $best_slack
+                    incr swapped
+                }
+            }
+        }
+    }
+    puts [format "balance_port_windows: %d cells swapped; worst hold %.1f ps, worst setup %.1f ps" \
+              $swapped [worst_slack -min] [worst_slack -max]]
+}

@@ -12,8 +12,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # built.
 set sram_gates [detach_macro_clock_gates $macros]
 
+# Useful skew of up to 30 ps: without it the lane input registers at the
+# west edge were the latest of the tree (up to 55 ps after the mean at FF
+# fresh), and their port paths had too narrow a window for hold and setup
+# together (runs/power_closure.rst).
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -max_slew 60
+    -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -max_slew 60 -useful_skew 30
 set_propagated_clock [all_clocks]
 
 set leaves [register_leaves]

@@ -27,10 +27,17 @@ detailed_route -output_drc $build/reports/eco.drc.txt -bottom_routing_layer [lin
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/eco_round.spef
 read_spef $build/eco_round.spef
+# The port budgets follow the tree on the extracted wires, as sign-off
+# reads them, so the constraints are read again after the parasitics.
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 5 -hold_margin 10
+# Lane input paths whose register input pin is shared with the slot
+# select's branch get their hold delay and setup slack on their own buffers.
+balance_port_windows $hold_margin_windows $setup_margin_windows $window_cells
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco.drc.txt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]

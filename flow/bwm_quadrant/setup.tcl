@@ -22,6 +22,15 @@ set macro_halo {1.08 0.54}
 # A lane table's write pin is clocked one buffer after its read pin.
 set table_write_delay BUFx2_ASAP7_75t_R
 
+# port path windows (balance_port_windows): the margins, ps, and the cells
+# that a buffer on a port path may become, delay cells and LVT buffers
+# among them, no SLVT
+set hold_margin_windows 5.0
+set setup_margin_windows 12.0
+set window_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+    BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+    HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
 # threshold voltage
 # setup slack, ps, above which an SLVT cell becomes LVT
 set vt_relax_margin_place 60.0
