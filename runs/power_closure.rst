@@ -1,5 +1,5 @@
-Release 1.2 closure (Q1 to Q10, T1 and T2)
-==========================================
+Release 1.2 closure (Q1 to Q16, T1 to T4)
+========================================
 
 These runs laid out the partition anew from the 1.1 sources with the SRAM
 clock gates, and then the top on the partition's views. Each partition run
@@ -136,3 +136,100 @@ equivalence (last proved on Q7's netlists) and the mutation checks.
 
 On Q12's netlist the partition's mutation check passed
 (``make mutants-bwm_quadrant``, 532 s); its power is in the power record.
+
+Lane input windows (Q13 to Q16)
+-------------------------------
+
+The Q12 miss came from two sources, read on Q12's routed database with the
+flow's timer (``laypnr``, one session a corner and both corners together):
+
+- The ECO stage read the constraints before any parasitics, so the port
+  budgets' reference register was picked on wires without delay. Read
+  again after the SPEF, the flow timed the same path at -4.6 ps, not
+  +0.3 ps: the flow's one reference for both corners is 4.7 ps earlier at
+  FF fresh than sign-off's and 6.4 ps earlier at SS aged, so the flow now
+  reads lane input hold a little worse and lane input setup a little
+  better than sign-off.
+- Every lane's input registers (``s1_desc``) were clocked after the mean:
+  at FF fresh 156 to 205 ps against a mean of 150 ps, lane 0's at the
+  north-west corner the latest. A port path into ``u_lane0/s1_desc[14]``
+  needs at least 131 ps at FF fresh for 10 ps of hold and at most 334 ps at
+  SS aged for 10 ps of setup, and its cells are 2.75 times slower at SS
+  aged: no delay meets both margins, and a delay that meets both limits
+  has 4 ps to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flow setup / hold (ps)
+     - Sign-off setup / hold (ps)
+   * - Q13 (trial)
+     - as Q12, constraints read again after the SPEF in the ECO's second
+       round, and the buffers of a hold path into a shared register pin
+       made slower while setup through them stays 10 ps
+     - +4.1 / -5.6
+     - +7.3 / +4.5
+   * - Q14 (trial)
+     - as Q13, a balance of both sides on the lane input paths
+       (``balance_port_windows``, margins 8 and 14 ps)
+     - +5.9 / -5.6
+     - +11.5 / -0.5 (``ing_desc[14]`` to ``u_lane0/s1_desc[14]``)
+   * - Q15 (trial)
+     - as Q14 with margins 5 and 12 ps
+     - +6.9 / -4.8
+     - +11.6 / +3.4
+   * - Q16 (b1a5315)
+     - as Q15 with useful skew of up to 30 ps in the tree
+       (``clock_tree_synthesis -useful_skew 30``)
+     - +10.3 / +10.8
+     - +12.6 / +12.4, electrical passes
+
+Q13 to Q15 used ``make THREADS=7 eco-bwm_quadrant`` or 8; Q16 was run
+with 7 threads in a second work tree and again with 8 on main, and both
+gave the same DEF byte for byte. ``balance_port_windows`` (flow/lib.tcl)
+takes each end under a margin and swaps the buffers on its worst path, from
+the register back, for the cell of a list (RVT buffers, the HB delay cells,
+LVT buffers, no SLVT) that gains most on that side while the other side
+through the buffer and the design's worst slack of that side keep their
+margins; Q16 swapped 36 cells. With useful skew the lane input registers
+are clocked 151 to 178 ps at FF fresh against a mean of 145.5 ps, and the
+tree's skew after the tree step is 53.0 ps against 34.0 ps (the tree
+step's own figures on placement estimates).
+
+The top on Q16's views (T4 and T5)
+----------------------------------
+
+T4 (``make THREADS=6 gds-levin_bwm`` on Q16's views, b1a5315) stopped in
+global routing after the route stage's repair (GRT-0232): 935 nets had to
+cross the west channel beside ``u_quadrant1`` (y 298 to 390 um) against
+862 tracks. Q12's views and the top netlist synthesized on them routed
+(T3, repeated in a second work tree). The top's synthesized netlists on
+the two sets of views differ by 43 cells, and the pin placer put the
+north pins elsewhere: ``link_up`` at x 69 to 126 um in T4 against 114 to
+148 um in T3. Global placement then drew ``u_core_registers`` (mean x 26
+against 166 um), ``u_link_status`` and ``u_axi_slave`` to the west end of
+the band and up the west channel, which carries quadrant 1's lane inputs
+across. Three placements of T4's netlist with timing-driven placement on,
+with its repairs off and with it off all failed global routing there, and
+a soft placement blockage over the side channels spread the band's logic
+into the horizontal channels (1,084,582 um of estimated wire against
+486,476 um); that trial was dropped.
+
+T5 keeps the north pins in fixed spans: the AXI port, ``axi_aclk``,
+``axi_aresetn``, ``irq`` and ``err_rail`` at x 85 to 115 um and
+``link_up`` at x 115 to 160 um (``flow/levin_bwm/floorplan.tcl``). The
+register and link-status logic then stands east of the middle as in T3
+(``u_core_registers`` mean x 168 um), and the top routed: flow +24.8 /
++12.0 ps, sign-off ``--only slack,electrical`` setup +30.4 ps and hold
++11.9 ps, electrical passes. ``make THREADS=4 checks clock-reports`` on
+Q16 and T5: the layout checks, clock layers and clock reports pass at both
+levels; each lane table's write pin is clocked 47.5 to 49.2 ps after its
+read pin at SS aged and 23.0 to 24.4 ps at FF fresh; the largest register
+clock slew at the top is 51.3 ps at SS aged against the limit of 70 ps.
+The top's reference registers are ``u_recompute/active_data[6]`` (SS aged,
+0.0 ps from the mean) and ``u_recompute/base_rate[379]`` (FF fresh,
+-0.1 ps). The partition's sign-off power on Q16 is 67.6 mW and its
+sign-off clocks check passes (``--only power`` and ``--only clocks`` on the
+second work tree's identical layout).

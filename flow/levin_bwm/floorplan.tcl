@@ -98,7 +98,12 @@ set band [format "%.2f-%.2f" $band_bottom $band_top]
 set chains [llength [get_ports scan_in*]]
 set_io_pin_constraint -pin_names [concat clk rst_n scan_mode scan_en [bits scan_in $own_chains [expr {$chains - $own_chains}]]] -region left:$band
 set_io_pin_constraint -pin_names [bits scan_out $own_chains [expr {$chains - $own_chains}]] -region right:$band
-set_io_pin_constraint -pin_names [port_names {s_axi_* axi_aclk axi_aresetn link_up* irq err_rail*}] -region top:*
+# The north pins stand in fixed spans east of the middle, above the
+# band's register and link-status logic: left to the pin placer's choice,
+# they moved with small changes of the netlist and drew that logic into the
+# west channel, which the lanes' wires of quadrant 1 already fill.
+set_io_pin_constraint -pin_names [port_names {s_axi_* axi_aclk axi_aresetn irq err_rail*}] -region top:85-115
+set_io_pin_constraint -pin_names [port_names {link_up*}] -region top:115-160
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 
 # scan flops
