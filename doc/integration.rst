@@ -65,7 +65,9 @@ The layers below are those of the layout of R7.
    * - north
      - M5
      - ``s_axi_*`` (128), ``axi_aclk``, ``axi_aresetn``, ``link_up`` (256),
-       ``irq``, ``err_rail`` (2)
+       ``irq``, ``err_rail`` (2). From release 1.2 the AXI port,
+       ``axi_aclk``, ``axi_aresetn``, ``irq`` and ``err_rail`` stand at x 85
+       to 115 um and ``link_up`` at x 115 to 160 um of the north edge.
    * - whole block
      - M9
      - ``VDD``, ``VSS``
@@ -377,7 +379,8 @@ netlists every SRAM clock pin is driven by an ``ICGx8DC_ASAP7_75t_R`` cell
 (instances ``u_read_gate``, ``u_write_gate`` or ``u_gate`` of
 ``bwm_macro_clock_gate``), where 1.1 drove it from a clock buffer, and the
 partition's LEF has its ``clk`` pin on the west edge instead of the south
-edge.
+edge. The top's north pins stand in the fixed spans of the pin table, so
+the top's LEF differs from 1.1's there too.
 
 After an AXI reset alone, only the AXI-domain registers (``IRQ_ENABLE``,
 ``TICK_DIV``, ``SCRATCH``) need to be written again.

@@ -613,7 +613,9 @@ Pins
    * - top
      - north
      - ``s_axi_*`` (128), ``axi_aclk``, ``axi_aresetn``, ``link_up`` (256),
-       ``irq``, ``err_rail``
+       ``irq``, ``err_rail``; from release 1.2 the AXI port, ``axi_aclk``,
+       ``axi_aresetn``, ``irq`` and ``err_rail`` at x 85 to 115 um and
+       ``link_up`` at x 115 to 160 um
      - M5
    * - partition
      - west

@@ -17,6 +17,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
+relax_threshold_voltage $vt_relax_margin_eco
 # The router's extraction gives vias no resistance and reads routed setup
 # about 11 ps better than sign-off's on the worst path (+15.2 against
 # +4.3 ps on the recompute engine's accumulator), so setup is repaired to

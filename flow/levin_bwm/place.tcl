@@ -35,6 +35,9 @@ detailed_placement
 estimate_parasitics -placement
 report_stage place_unrepaired
 repair_timing -setup
+relax_threshold_voltage $vt_relax_margin_place
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -34,6 +34,12 @@ set balance_buffer BUFx4_ASAP7_75t_R
 set balance_step 25.0
 set balance_limit 12
 
+# threshold voltage
+# setup slack, ps, above which an SLVT cell becomes LVT; the ECO stage
+# repairs setup to 25 ps, so its margin stands above that
+set vt_relax_margin_place 60.0
+set vt_relax_margin_eco 40.0
+
 # scan
 set scan_exclude {*reset_sync/* *u_sync/stage0*}
 # The divider is bypassed in shift, so the AXI flops shift on clk and share
