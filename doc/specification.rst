@@ -854,3 +854,24 @@ Risks
 * Test: the locked testbench and its workload run unchanged, so the power
   figures compare directly.
 
+
+Layout changes
+~~~~~~~~~~~~~~
+
+The gated SRAM clocks moved the partition's tree, and the new layouts
+needed these changes to keep 1.1's timing (project record "Release 1.2
+closure"):
+
+* the partition's ``clk`` pin on its west edge between lanes 1 and 2, and
+  in each lane a slot select register of its own beside the descriptor
+  register, so that the lane input registers are not the tree's last;
+* useful skew of up to 30 ps in the partition's tree, and in the ECO
+  stage a balance of the lane input paths by cell swaps, since a lane
+  input path has little room between hold at FF fresh and setup at SS
+  aged;
+* SLVT cells with setup slack to spare become LVT cells of the same size,
+  after placement and in the ECO stage, at both levels;
+* at the top, the north pins in fixed spans east of the middle (AXI port,
+  ``axi_aclk``, ``axi_aresetn``, ``irq`` and ``err_rail`` at x 85 to 115
+  um, ``link_up`` at x 115 to 160 um), so that the register and
+  link-status logic stays out of the west channel.

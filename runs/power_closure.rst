@@ -1,5 +1,5 @@
-Release 1.2 closure (Q1 to Q16, T1 to T4)
-========================================
+Release 1.2 closure (Q1 to Q16, T1 to T6, R11)
+=============================================
 
 These runs laid out the partition anew from the 1.1 sources with the SRAM
 clock gates, and then the top on the partition's views. Each partition run
@@ -233,3 +233,28 @@ The top's reference registers are ``u_recompute/active_data[6]`` (SS aged,
 -0.1 ps). The partition's sign-off power on Q16 is 67.6 mW and its
 sign-off clocks check passes (``--only power`` and ``--only clocks`` on the
 second work tree's identical layout).
+
+Trial sign-off R11 and the top's threshold voltage (T6)
+-------------------------------------------------------
+
+R11 was one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+50e5c3d (Q16 and T5, byte for byte the layouts above) with an empty build
+folder: 76 minutes. The partition said SIGNOFF PASS (28 checks; setup
++12.6 ps, hold +12.4 ps, 67.6 mW), every own check passed, and the top
+said SIGNOFF FAIL on ``ir`` alone (291.2 mW; the other 28 checks passed,
+``drc`` and ``mutants`` among them). The ``ir`` tool row had been taken
+out after ``signoff run signoff/levin_bwm.toml --only ir`` on T5 passed
+with 0.77% (VDD) and 0.58% (VSS); in that run no partition current is
+present. In the whole run the command again put each partition's current
+at the middle of its rails and read 5.19% and 4.41%, worst at x =
+106.422 um in ``u_quadrant0`` and ``u_quadrant3``, where its solver's
+largest M8 currents converge (x 121 to 124 um). The row stands again with
+these figures; ``make ir-top`` read 1.27% and 1.46% in R11.
+
+R11 also gave the top 5.7% SLVT among its placed cells against 4.9% in
+release 1.1: the top's flow had no threshold-voltage relaxation. T6 adds
+it as in the partition, after placement (60 ps) and in the ECO stage
+(40 ps, above the stage's 25 ps setup margin): 1,709 and 4,504 SLVT cells
+became LVT, the share fell to 1.7%, and ``--only slack,electrical`` gave
+setup +24.2 ps and hold +13.1 ps with electrical passing (aaf22f8). The
+release run R12 was made on 3af8c2d with T6.
