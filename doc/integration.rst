@@ -20,6 +20,20 @@ ends SIGNOFF PASS, and the top ends SIGNOFF OPEN with one open item, the IR
 drop figure of the sign-off command, which is described under `Open
 items`_. Figures of R10 that differ from R9 are given beside them below.
 
+Release 1.2 (release notes) rests on the release run R12, one ``make
+signoff`` on a clean clone of 3af8c2d: the partition ends SIGNOFF PASS and
+the top SIGNOFF OPEN on the same IR item (5.19% on ``VDD`` and 4.41% on
+``VSS`` by the sign-off command; 1.381% and 1.457% by ``make ir-top``).
+Both levels were laid out anew; the outline is 212.8 x 503.8 um (107,220
+um²), and the pins stand as in 1.1 except the partition's ``clk`` pin and
+the top's north pins (Pins). In R12 the block draws 291.3 mW at the
+sign-off workload, 67.6 mW in each partition, of which 38.0 mW are the
+SRAMs'; setup is +12.6 ps (partition) and +24.2 ps (top) at SS aged, hold
++12.4 and +13.1 ps at FF fresh, flat timing +10.4 ps setup and +12.6 ps
+hold, and the hand-off's views time both levels within 4.3 ps of sign-off's
+setup and 1.0 ps of its hold. The sections below give the figures of 1.1
+and 1.0 unless they name R12.
+
 The final layouts of R9 are byte for byte those of R8b, which differ from
 R7 only in the partition's timing views and the top's ECO (record "Sixth
 route"). Figures below are from R9. The timing and clock reports ran at

@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 has the function and register map of release 1.1 (``ID``
+0x4C420101) and less power at the same clock and workload. Both levels are
+laid out anew from the 1.1 sources, which ``rtl/`` and ``tb/`` now hold
+directly; the testbench is the locked 1.1 testbench, unchanged.
+
+Its figures come from the release run R12, one ``make signoff`` on a clean
+clone of commit 3af8c2d with an empty build folder, which took 80 minutes.
+The partition says SIGNOFF PASS (28 checks). The top says SIGNOFF OPEN:
+28 checks pass, and the ``ir`` check stays open under its ``tool:`` row
+with the cause of releases 1.0 and 1.1 (5.19% of drop on VDD and 4.41% on
+VSS at the partitions' centres, against 1.38% and 1.46% by the project's
+own check). Every own check passed in the same run. The design is
+therefore not signed off.
+
+Changes since 1.1:
+
+* every SRAM clock pin is gated by its own port enable through
+  ``bwm_macro_clock_gate`` (an ASAP7 ICG cell, forced on by ``scan_en``),
+  since the SRAM views charge clock energy on every edge (Specification,
+  "Release 1.2");
+* power at the workload: partition 67.6 mW (117.2 mW in R10, 42.3% less,
+  goal 93.8 mW), top 291.3 mW (498.4 mW, 41.6% less, goal 398.7 mW);
+* the partition's ``clk`` pin on its west edge, a slot select register in
+  each lane, useful skew of up to 30 ps in the partition's tree and a
+  balance of the lane input paths in its ECO stage;
+* SLVT cells with slack to spare become LVT at both levels: 2.5% and 1.7%
+  of placed cells (7.5% and 4.9% in 1.1);
+* the top's north pins in fixed spans: the AXI port, ``axi_aclk``,
+  ``axi_aresetn``, ``irq`` and ``err_rail`` at x 85 to 115 um, ``link_up``
+  at x 115 to 160 um;
+* the hand-off manifest opens with ``# levin-bwm release 1.2, commit
+  3af8c2df944b``; the four-state run holds every gated SRAM clock known
+  from the release edge; the clock report names the port budgets'
+  reference register and its offset, and checks that each lane table's
+  write pin is clocked after its read pin.
+
+Main figures of R12: setup +12.6 ps in the partition and +24.2 ps at the
+top at SS aged, hold +12.4 and +13.1 ps at FF fresh, flat timing +10.4 ps
+setup and +12.6 ps hold, 17,905 um² and 107,220 um² of die. Mutants:
+partition 28 of 30 and 17 of 20, top 29 of 30 and 20 of 20. Coverage:
+partition 100% of lines and 99.29% of branches, top 100% and 98.84%.
+
+``make handoff`` in the release clone wrote 50 files and the manifest, and
+``make handoff-timing`` timed both levels from those views within 4.3 ps
+of sign-off's setup and 1.0 ps of its hold (record "Sign-off runs",
+section "Release 1.2 run (R12)").
+
+Open items of 1.2:
+
+* ``levin_bwm:ir:drop/*``: the sign-off command's IR figure, as in 1.0
+  and 1.1.
+* Mutation survivors of R12 (record "Mutation runs", section "Release 1.2
+  run (R12)"): the top's mutant 6, which the Interface leaves open, and
+  the partition's mutant 18 in lane position 0's age flags, not examined;
+  the locked bench was not changed. The hand-made fault of 1.1 that the
+  bench does not catch stays as in 1.1.
+* The partition's worst setup path on the hand-off views still ends in
+  one hold buffer (51.7 ps at SS aged) on a lane input register, against
+  three (124 ps) in 1.1.
+
 Release 1.1
 -----------
 

@@ -175,3 +175,18 @@ Not done
 
 No dynamic drop was solved, and no current density was judged (the kit
 has no current limits). The SRAMs' power is the specification's estimate.
+
+Release 1.2 (R11, R12)
+----------------------
+
+In the release 1.2 run R12 (3af8c2d) the sign-off command's ``ir`` check
+read 0.367% in the partition and, at the top, 5.19% (VDD) and 4.41% (VSS),
+worst at x = 106.422 um in ``u_quadrant0`` and ``u_quadrant3``: the same
+cause as in 1.0 and 1.1, with the partitions' current now 67.6 mW each.
+Its tool row stands in ``signoff/pending``. A run of the top's check alone
+(``signoff run signoff/levin_bwm.toml --only ir`` on the T5 layout) read
+0.77% and 0.58%; in such a run no partition current is present, so it
+does not stand in for the whole run. ``make ir-top`` read 1.381% (VDD) and
+1.457% (VSS) in R12 against the top's 2.0%, or 1.75% and 1.82% end to end
+with the partition's 0.367% against 3%, and 1.269% and 1.457% on the T5
+layout in R11.

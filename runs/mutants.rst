@@ -370,3 +370,42 @@ register not cleared during a core reset, was not caught. It can set bit 7
 in the first cycles after a reset, which the Interface does not exclude, as
 it leaves a change within a few cycles of either end of a reset open. It is
 listed as a weakness of the bench, not proved harmless.
+
+Release 1.2 run (R12)
+---------------------
+
+In R12 (3af8c2d) the mutation checks passed on their bars with the locked
+1.1 bench: partition 28 of 30 and 17 of 20 caught (mutant 97 proved
+equivalent by the check), top 29 of 30 and 20 of 20 (mutant 20, a clock
+gate's test enable stuck at 0, set aside). The draw follows the 1.2
+netlists. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Change
+     - Status
+   * - partition
+     - 3, 94, 95, 100
+     - of the kinds of 3, 94, 95 and 100 above: the tick divider's load
+       condition, an age flag reset value, lane position 0's age flags
+       losing their reset, the epoch pulse at reset
+     - equivalent by the arguments above; not proved again for R12
+   * - partition
+     - 18
+     - bit 3 of a constant address inverted in a write of lane position
+       0's age flags (``u_lane0.u_age.age``)
+     - not examined: which write the constant belongs to was not traced;
+       if it is the reset write, the argument of "Age flags at reset"
+       applies
+   * - top
+     - 6
+     - the recompute engine's phase inverted
+     - open, as top 6 above (idle code word)
+
+The bench is locked for release 1.2, so no test was added for mutant 18.
+The earlier partition 16, a lane table's write clock inverted, is R12's
+partition 17 (now behind the write gate) and was caught by the
+``reset_core`` test.

@@ -110,3 +110,56 @@ measured on the new layouts; it needs the partition's whole sign-off run.
     =====================================================  =====  ========  =========  =======  ========  ======
     total                                                                                       67.14     100.0%
     =====================================================  =====  ========  =========  =======  ========  ======
+
+Release 1.2 (R12)
+-----------------
+
+The breakdown was made from the reports of run R12, the release 1.2 run on
+a clean clone of 3af8c2d. The partition's ``power_mw`` is 67.6, 42.3%
+below R10 (goal 93.8), and the top's 291.3, 41.6% below R10 (goal 398.7).
+The SRAM rows fell as the plan estimated; the clock network of the
+partition rose from 6.5 to 6.8 mW with the 24 clock gates and the tree
+that useful skew built, and the other units are within 0.4 mW of R10.
+
+Partition, ``power_mw`` 67.6 (internal 41.9, switching 8.9, leakage 1.6,
+clock 6.8, sequential 17.5, combinational 5.3, macros 38.0)::
+
+    =====================================================  =====  ========  =========  =======  ========  ======
+    unit                                                   cells  internal  switching  leakage  total mW  share
+    =====================================================  =====  ========  =========  =======  ========  ======
+    lane pipeline (bucket loop, refill, match, age flags)  40675  12.99     2.67       0.04     15.69     23.2%
+    SRAM bucket banks (fakeregfile_128x64)                 8      14.00     0.02       1.03     15.04     22.2%
+    SRAM lane tables (fakeregfile_64x64)                   4      7.16      0.07       0.52     7.75      11.5%
+    clock network (tree, SRAM clock buffers, clock gates)  742    2.15      4.67       0.00     6.83      10.1%
+    throttle array                                         21601  4.18      0.44       0.03     4.64      6.9%
+    tagger                                                 3089   0.66      0.24       0.00     0.91      1.3%
+    port and repair buffers with no named load             3290   0.16      0.60       0.00     0.76      1.1%
+    broadcast input and configuration                      3691   0.53      0.17       0.00     0.70      1.0%
+    time base, reset, initialisation and error collection  363    0.09      0.02       0.00     0.11      0.2%
+    stated macro power, 8 x fakeregfile_128x64 at 1.5 mW   8                                    12.00     17.7%
+    stated macro power, 4 x fakeregfile_64x64 at 0.8 mW    4                                    3.20      4.7%
+    =====================================================  =====  ========  =========  =======  ========  ======
+    total                                                                                       67.65     100.0%
+    =====================================================  =====  ========  =========  =======  ========  ======
+
+Top, ``power_mw`` 291.3 (internal 9.3, switching 4.5, leakage 0.4, clock
+3.3, sequential 6.5, combinational 3.5, macros 277.9)::
+
+    =====================================================  =====  ========  =========  =======  ========  ======
+    unit                                                   cells  internal  switching  leakage  total mW  share
+    =====================================================  =====  ========  =========  =======  ========  ======
+    partitions (each from its own run)                     4      0.00      0.00       0.00     270.59    92.9%
+    broadcast and read-back transport                      9722   2.96      0.53       0.00     3.49      1.2%
+    clock network (tree, SRAM clock buffers, clock gates)  655    1.15      2.17       0.00     3.33      1.1%
+    port and repair buffers with no named load             7585   0.92      1.68       0.01     2.61      0.9%
+    sublink status                                         6397   1.61      0.01       0.00     1.62      0.6%
+    recompute engine                                       22455  1.41      0.02       0.02     1.46      0.5%
+    AXI slave and registers                                10394  0.78      0.06       0.01     0.85      0.3%
+    SRAM capacity vectors (fakeram_256x128)                2      0.27      0.00       0.26     0.53      0.2%
+    SRAM group rates (fakeram_256x64)                      1      0.13      0.00       0.13     0.26      0.1%
+    time base, reset, initialisation and error collection  138    0.05      0.02       0.00     0.07      0.0%
+    stated macro power, 2 x fakeram_256x128 at 2.5 mW      2                                    5.00      1.7%
+    stated macro power, 1 x fakeram_256x64 at 1.5 mW       1                                    1.50      0.5%
+    =====================================================  =====  ========  =========  =======  ========  ======
+    total                                                                                       291.30    100.0%
+    =====================================================  =====  ========  =========  =======  ========  ======

@@ -342,6 +342,26 @@ written by ``make picture-LEVEL`` from the placed layouts of run P2.
      - 0
      - ECO of E1, byte for byte
      - 10,301 / 8,182
+   * - R11 (50e5c3d, release 1.2 trial run)
+     - both
+     - make signoff from a clean clone on Q16 and T5: partition SIGNOFF PASS, top SIGNOFF FAIL on ir alone (its tool row had been taken out)
+     - +12.6 / +30.4
+     - 0
+     - +12.4 / +11.9
+     - layouts of Q16 and T5 (runs/power_closure.rst)
+     - 0
+     - 73,451 / 56,667 placed cells
+     - 10,369 / 7,937.8
+   * - R12 (3af8c2d, release 1.2 run)
+     - both
+     - make signoff from a clean clone: partition SIGNOFF PASS, top SIGNOFF OPEN (ir tool row)
+     - +12.6 / +24.2
+     - 0
+     - +12.4 / +13.1
+     - layouts of Q16 and T6 (runs/power_closure.rst)
+     - 0
+     - 73,451 / 57,346 placed cells
+     - 10,369 / 8,021.8
    * - E1 (8e91ba9, eco_try3)
      - top
      - release 1.1 ECO on R9's routed top, sign-off checks but DRC, LVS, IR, power and function

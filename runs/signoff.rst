@@ -490,3 +490,87 @@ clock layers (95.6% and 97.3%), the scan shift of all 62 chains with no
 error, flat timing (+4.2 ps setup at SS aged, +9.7 ps hold at FF), the
 clock reports, ``make ir-top`` (1.304% VDD, 1.443% VSS) and the seven
 four-state runs.
+
+Release 1.2 run (R12)
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once on a clean clone of
+3af8c2d with an empty build folder, with a 32 GB swap file. It built both
+levels anew to GDS (partition Q16, top T6 of the record "Release 1.2
+closure"), ran the partition's whole sign-off run beside the project's own
+checks, then the top's, and ended after 4,404 s of sign-off (80 minutes
+with the layout) with every part at status 0. The trial run R11 on
+50e5c3d (top T5) had ended with the top at SIGNOFF FAIL on ``ir`` alone,
+whose tool row had been taken out; see that record.
+
+Partition, ``-j 8``, 26 minutes::
+
+    PASS  slack        36 of 36 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       10 of 10 items passed, 1300 s
+    PASS  mutants      2 of 2 items passed, 1530 s
+    SIGNOFF PASS bwm_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, ``-j 8``, 46 minutes::
+
+    PASS  slack        36 of 36 items passed, 375 s
+    PASS  power        3 of 3 items passed, 1031 s
+    OPEN  ir           0 of 2 items passed, 1242 s
+            fail drop/VDD: 5.1927 % (at most 2), 36.3 mV at u_quadrant0 (106.422, 445.341) [open: tool: ...]
+            fail drop/VSS: 4.4064 % (at most 2), 30.8 mV at u_quadrant3 (106.422, 58.635) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 2661 s
+    PASS  mutants      2 of 2 items passed, 2778 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN levin_bwm (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition (R10 / R12)
+     - Top (R10 / R12)
+   * - setup slack, func SS aged
+     - +11.7 / +12.6 ps
+     - +9.4 / +24.2 ps
+   * - hold slack (worst corner)
+     - +9.4 / +12.4 ps (FF)
+     - +10.7 / +13.1 ps (FF)
+   * - power
+     - 117.2 / 67.6 mW
+     - 498.4 / 291.3 mW
+   * - cell area
+     - 10,301 / 10,369 um²
+     - 8,181.6 / 8,021.8 um²
+   * - wire length
+     - 436,167 / 433,758 um
+     - 517,277 / 514,690 um
+   * - mutants, control
+     - 27 / 28 of 30, 17 / 17 of 20
+     - 29 / 29 of 30, 20 / 20 of 20
+   * - coverage, lines and branches
+     - 100%, 99.28% / 100%, 99.29%
+     - 100%, 98.84% / 100%, 98.84%
+
+The own checks in the same run all passed: the layout check (start
+utilization 61.99%, SLVT 2.5% and 1.7% of placed cells, widest channel
+10.24 um), the clock layers (95.6% and 97.4%), the scan shift of all 62
+chains with no error (longest 982 flops), flat timing (+10.4 ps setup at
+SS aged, +12.6 ps hold at FF), the clock reports (largest register clock
+slew at SS aged 54.2 ps in the partition and 51.5 ps at the top against
+70 ps; skew 51.6 and 53.5 ps, mean insertion 269.7 and 406.6 ps at SS
+aged), ``make ir-top`` (1.381% VDD, 1.457% VSS) and the seven four-state
+runs, which hold every gated SRAM clock known from the release edge (24 in
+a partition, 99 at the top). The top's port budgets' reference register is
+``u_recompute/base_rate[119]`` at SS aged (-0.1 ps from the mean) and
+``u_recompute/base_rate[21]`` at FF fresh (-0.2 ps).
+
+``make handoff`` in the same clone, with ``runs/signoff.csv`` restored to
+the commit's, wrote 50 files and a manifest whose first line is ``#
+levin-bwm release 1.2, commit 3af8c2df944b``. ``make handoff-timing``
+timed both levels from the hand-off's views within 4.3 ps of sign-off's
+setup and 1.0 ps of its hold at SS aged and FF fresh in the functional
+mode (partition +8.3 / +12.6 ps, top +20.4 / +13.7 ps). The partition's
+worst setup path on those views runs from ``ing_valid[1]`` into
+``u_lane1/s1_desc[86]`` and ends in one hold buffer of 51.7 ps at SS aged,
+against three of 124 ps in 1.1.

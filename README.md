@@ -10,15 +10,15 @@ with an arbitration priority. The top level `levin_bwm` holds the status of
 the broadcast of port entries to the quadrants and a 32-bit AXI4-Lite port
 on a clock divided by two.
 
-![routed top level of release 1.1, written by make picture-levin_bwm_eco](runs/levin_bwm_route.png)
+![routed top level of release 1.2, written by make picture-levin_bwm](runs/levin_bwm_route.png)
 
-The design is **not signed off**. Release 1.1 is the current release: one
-`make signoff` on a clean clone of commit 87fc97c (release run R10) gives
+The design is **not signed off**. Release 1.2 is the current release: one
+`make signoff` on a clean clone of commit 3af8c2d (release run R12) gives
 SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, whose other
 checks all pass and whose one open item is the sign-off command's IR
 figure. That check takes each partition's current at the middle of its
-supply rails and reads 9.02% of drop against 2.0%; the project's own IR
-check of the same layout reads 1.30% (VDD) and 1.44% (VSS), and the item
+supply rails and reads 5.19% of drop against 2.0%; the project's own IR
+check of the same layout reads 1.38% (VDD) and 1.46% (VSS), and the item
 stands in `signoff/pending` as a tool row
 ([runs/ir_drop.rst](runs/ir_drop.rst)). Every own check passes, the
 four-state reset runs included ([runs/four_state.rst](runs/four_state.rst)).
@@ -28,35 +28,54 @@ RTL freeze: the RTL and SRAM models of release 1.0 are frozen at commit
 c6dec99, with one later change (9e260a9) that arms the throttle's counter
 check at the first reset. Release 1.1 (tag v1.1) made its change to the top
 as an ECO with patches applied to a copy. From release 1.2 on, `rtl/` and
-`tb/` hold the 1.1 function directly, and the testbench is the locked 1.1
-testbench.
+`tb/` hold the 1.1 function directly, with the SRAM clock gates of 1.2, and
+the testbench is the locked 1.1 testbench.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 keeps the 1.1 function and register map (`ID` 0x4C420101) and
-aims at 20% less power: at most 93.8 mW for the partition and 398.7 mW for
-the top (goals in `signoff/*.toml`). Both levels are laid out anew from the
-1.1 sources. It is **not released**: no release run has been made yet.
+draws about 42% less power at the same clock and workload. Both levels are
+laid out anew from the 1.1 sources. Its release run R12 on a clean clone of
+3af8c2d took 80 minutes; tag v1.2 marks the release
+([doc/release_notes.rst](doc/release_notes.rst)).
 
 - Every SRAM clock pin is gated by its own port enable through
   `bwm_macro_clock_gate`, since the SRAM views charge clock energy on every
-  edge ([runs/power.rst](runs/power.rst) has R10's breakdown by unit).
-  On the trial layout Q12 the partition's sign-off power is 67.1 mW
-  (117.2 mW in R10, 42.7% less); the top is estimated at about 290 mW and
-  has not been measured.
-- The partition's `clk` pin moved to its west edge, each lane has its own
-  slot select register, SLVT cells with slack to spare become LVT, and the
-  ECO stage repairs a second time on the routed wires
-  ([runs/power_closure.rst](runs/power_closure.rst)).
-- Sign-off checks on the current layouts (`--only slack,electrical`):
-  partition setup +11.8 ps, hold -1.4 ps on one lane input path at FF (run
-  Q12, listed in `signoff/pending`); the top on Q12's views gives setup
-  +27.3 ps and hold +12.1 ps (T3).
-- The design review of the change is in
-  [doc/design_review.rst](doc/design_review.rst) (G1 to G3).
+  edge. Power at the workload: partition 67.6 mW (117.2 mW in R10), top
+  291.3 mW (498.4 mW), under the goals of 93.8 and 398.7 mW in
+  `signoff/*.toml` ([runs/power.rst](runs/power.rst) breaks both down by
+  unit).
+- The partition's `clk` pin stands on its west edge, each lane has its own
+  slot select register, the partition's tree takes up to 30 ps of useful
+  skew, and its ECO stage balances the lane input paths by cell swaps.
+  SLVT cells with slack to spare become LVT at both levels. The top's north
+  pins stand in fixed spans ([runs/power_closure.rst](runs/power_closure.rst)).
+- The plan was reviewed by a reviewer who had no part in it
+  ([doc/design_review.rst](doc/design_review.rst), G1 to G3).
+- `make handoff` writes a manifest whose first line names release 1.2 and
+  its commit. A chip tells a 1.2 block from a 1.1 block by that line, the
+  ICG cells on the SRAM clock pins, the partition's `clk` pin on the west
+  edge and the top's north pins ([doc/integration.rst](doc/integration.rst)).
+
+Closed at 1.2: the power goals; the 1.1 review's finding on the port
+budgets' reference register, which the clock report now names with its
+offset from the mean; the top's setup figure (+24.2 ps against +9.4 ps).
+The 1.1 review's other finding, hold buffers on a setup-critical lane
+input pin, was traced to the lane input registers' late clock and cut
+from three buffers to one.
+Open at 1.2:
+
+- `levin_bwm:ir:drop/*`, the sign-off command's IR figure (tool row, same
+  cause as in 1.0 and 1.1; `make ir-top` stands in);
+- the partition's worst setup path on the hand-off views still ends in one
+  hold buffer of 51.7 ps on a lane input register (three of 124 ps in 1.1);
+- mutation survivors: the top's mutant 6, which the Interface leaves open,
+  and the partition's mutant 18, not examined; the hand-made fault of 1.1
+  that the bench misses ([runs/mutants.rst](runs/mutants.rst)).
 
 Releases 1.0 and 1.1 are rebuilt from their tags: `git checkout v1.0` or
-`git checkout v1.1`, then `make signoff` (1.1 with its ECO stage).
+`git checkout v1.1`, then `make signoff` (1.1 with its ECO stage). Release
+1.2 is rebuilt from tag v1.2 the same way.
 
 ## Release 1.1
 
@@ -104,33 +123,33 @@ Closed at 1.1: the four-state miss of 1.0 and its pending row. Open at 1.1:
 
 ## Targets and results
 
-Figures are from the release 1.1 run R10 unless the run column says otherwise. The partition's layout in R10 is that of R9, byte for byte, and the top's is R9's with the ECO.
+Figures are from the release 1.2 run R12 (3af8c2d) unless the run column says otherwise; R10 is the release 1.1 run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | partition +11.7 ps, top +9.4 ps (sign-off; +14.3 ps in 1.0, the port budgets' reference register moved, [runs/sublink_loss_eco.rst](runs/sublink_loss_eco.rst)); flat across both levels +4.2 ps | R10 |
-| Hold at FF fresh and SS aged | >= 0 | partition +9.4 ps, top +10.7 ps (sign-off); flat +9.7 ps (FF), +24.0 ps (SS) | R10 |
+| Core clock at SS aged, setup | 0.909 ns, WNS >= 0 | partition +12.6 ps, top +24.2 ps (sign-off; R10 +11.7 and +9.4 ps); flat across both levels +10.4 ps (R10 +4.2 ps) | R12 |
+| Hold at FF fresh and SS aged | >= 0 | partition +12.4 ps, top +13.1 ps (sign-off); flat +12.6 ps (FF), +27.3 ps (SS) | R12 |
 | Lanes per partition | 2 to 4 | 4 | S1 |
-| Cells per partition / top | about 70,000 / 30,000 | 55,252 / 31,719 synthesized (1.0); 31,283 in the top's 1.1 reference netlist | R9, R10 |
-| Outline | at most 18,000 um² partition, 108,000 um² top | 17,895 um² (192.7 x 92.9 um), 107,166 um² (212.7 x 503.8 um) | R10 goals |
-| Partition starting utilization | 62% | 61.99% at the floorplan (held to 62 +- 0.1 points); 69.0% placed | R10 layout check |
-| Latency, accept to verdict | at most 10 cycles | 8 cycles | R10 bench, both levels |
-| Lane throughput | 100% | 100% | R10 bench, both levels |
-| Throttle update after a sublink loss | at most 600 cycles | 81 cycles | R10 bench, both levels |
-| Max transition, aged | 150 ps data, 70 ps clock | electrical passes at both levels; largest register clock slew 52.4 ps (partition), 55.5 ps (top) | R10, clock reports |
-| Clock skew, insertion delay at SS | reported | partition 35.5 ps, 259.7 ps; top 45.5 ps, 459.0 ps on `clk` | R10 clock reports |
-| Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 97.3% | R10 clock layers |
-| Static IR drop | 1.0% partition, 2.0% top, 3% end to end | partition 0.594% VDD, 0.627% VSS (sign-off); top 1.30% VDD, 1.44% VSS (`make ir-top`), sign-off 9.02% (tool row, pending) | R10 |
-| SLVT share | at most 35% of cells | partition 7.5%, top 4.9% of placed cells (1.0 placement, to which the ECO adds 235 cells) | R10 layout check |
-| Top channels | at most 12 um | 10.24 um widest | R10 layout check |
-| Scan chains | at most 1,000 flops | 13 a partition (longest 982), 10 of the top's own (longest 935 with the ECO's 4 registers), 62 at the top in all; every chain flushed with no error | R10 scan shift |
-| Four-state reset runs | no control output unknown from the release edge, `axi_aclk` from 4 cycles after the first one (Interface) | pass at both levels at power-up, with a second core reset and with a reset of twice the minimum, and at the top with `axi_aresetn` released first; `axi_aclk` unknown in the 4 cycles after the first release (33 to 36 at power-up), partition none; the top on its 1.1 RTL | R10 own checks (d0b1db2 on 1.0) |
-| Coverage | 90% lines and branches | partition 100% / 99.28%, top 100% / 98.84% (1.1 bench) | R10 |
-| Mutants | 26 of 30, 14 of 20 control | partition 27 / 17, top 29 / 20 (1.1) | R10 |
-| ECO on the released top | no 1.0 cell moved or resized, `frozen` and `equiv` pass | 235 cells added, 11 removed, 0 moved, 0 resized, 836 nets routed again; `frozen` and `equiv` pass | R10 |
-| Power at the workload | release 1.2: at most 93.8 mW partition, 398.7 mW top (20% below R10) | R10: 117.2 mW partition (87.9 mW of it SRAMs), 498.4 mW top ([runs/power.rst](runs/power.rst)); 1.2 trial layout Q12: partition 67.1 mW, top not yet measured | R10, Q12 |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R10 |
-| CI time | aim 30 minutes | 40 min 43 s on the rehearsal at 851a28d with the 1.1 ECO and swap on (26 min 38 s at 5bb3a0d for 1.0) | [runs/ci.rst](runs/ci.rst) |
+| Cells per partition / top | about 70,000 / 30,000 | 55,150 / 31,455 synthesized; 73,451 / 57,346 placed | R12 |
+| Outline | at most 18,000 um² partition, 108,000 um² top | 17,905 um² (192.8 x 92.9 um), 107,220 um² (212.8 x 503.8 um) | R12 goals |
+| Partition starting utilization | 62% | 61.99% at the floorplan (held to 62 +- 0.1 points) | R12 layout check |
+| Latency, accept to verdict | at most 10 cycles | 8 cycles | R12 bench, both levels |
+| Lane throughput | 100% | 100% | R12 bench, both levels |
+| Throttle update after a sublink loss | at most 600 cycles | 81 cycles | R12 bench, both levels |
+| Max transition, aged | 150 ps data, 70 ps clock | electrical passes at both levels; largest register clock slew at SS aged 54.2 ps (partition), 51.5 ps (top; 67.9 ps was the tightest in 1.1) | R12, clock reports |
+| Clock skew, insertion delay at SS | reported | partition 51.6 ps, 269.7 ps (R10 35.5 and 259.7; the useful skew of 1.2); top 53.5 ps, 406.6 ps on `clk` (R10 45.5 and 459.0) | R12 clock reports |
+| Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 95.6% / 97.4% | R12 clock layers |
+| Static IR drop | 1.0% partition, 2.0% top, 3% end to end | partition 0.367% (sign-off); top 1.381% VDD, 1.457% VSS (`make ir-top`), sign-off 5.19% (tool row, pending) | R12 |
+| SLVT share | at most 35% of cells, and at most 1.1's | partition 2.5%, top 1.7% of placed cells (R10 7.5% and 4.9%) | R12 layout check |
+| Top channels | at most 12 um | 10.24 um widest | R12 layout check |
+| Scan chains | at most 1,000 flops | 13 a partition (longest 982), 62 at the top in all; every chain flushed with no error | R12 scan shift |
+| Four-state reset runs | no control output unknown from the release edge, `axi_aclk` from 4 cycles after the first one (Interface) | pass at both levels at power-up, with a second core reset and with a reset of twice the minimum, and at the top with `axi_aresetn` released first; every gated SRAM clock known from the release edge (24 a partition, 99 at the top) | R12 own checks |
+| Coverage | 90% lines and branches | partition 100% / 99.29%, top 100% / 98.84% (locked 1.1 bench) | R12 |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 / 17, top 29 / 20 | R12 |
+| Power at the workload | release 1.2: at most 93.8 mW partition, 398.7 mW top (20% below R10) | partition 67.6 mW (R10 117.2 mW, -42.3%; SRAMs 38.0 mW against 87.9), top 291.3 mW (R10 498.4 mW, -41.6%) ([runs/power.rst](runs/power.rst)) | R12 |
+| Hand-off views against sign-off | reported | setup within 4.3 ps, hold within 1.0 ps at both levels | R12 `make handoff-timing` |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R12 |
+| CI time | aim 30 minutes | see [runs/ci.rst](runs/ci.rst) | |
 
 Flow figures rest on the typical-only SRAM views and are estimates there.
 Each figure names its run in [runs/runs.rst](runs/runs.rst).
@@ -163,7 +182,7 @@ On main every check judges the 1.2 layouts in `build/LEVEL/`; release
 `make signoff` rebuilds both levels to GDS and runs the
 sign-off command whole on the partition, beside it the project's own
 checks, and then on the top (`SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`). It took 76 minutes in R10. The top's mutation check runs an analysis and a proof of
+`runs/signoff.csv`). It took 80 minutes in R12. The top's mutation check runs an analysis and a proof of
 about 23 GB each side by side, so a machine of 48 GB needs about 32 GB of
 swap, or the system ends the analysis.
 
@@ -192,7 +211,7 @@ Tcl and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under
 * [doc/design_review.rst](doc/design_review.rst): review findings and their
   tests
 * [doc/integration.rst](doc/integration.rst): notes for chip integration
-* [doc/release_notes.rst](doc/release_notes.rst): releases 1.1 and 1.0
+* [doc/release_notes.rst](doc/release_notes.rst): releases 1.2, 1.1 and 1.0
 * [tb/README.rst](tb/README.rst): the testbench and its runs
 * [runs/runs.rst](runs/runs.rst): runs and their records
 
