@@ -128,3 +128,31 @@ lock, design, bench and coverage checks and its mutation check at both
 levels, the flow through detailed routing at both levels with its early and
 routed checks, the equivalence proofs, the layout and scan check, and the
 project's scan shift, four-state, flat timing, clock and IR checks.
+
+Release 1.2 rehearsal
+---------------------
+
+``.ci/run`` on a clean clone of c1fd54a (the release 1.2 design of 3af8c2d
+with records), with an empty HOME, an empty build folder and the 32 GB swap
+file, passed in 2,471 s (41 min 11 s). The handoff of the release clone ran
+beside it for about three minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Targets (s)
+     - Lane (s)
+   * - layout
+     - ``layout`` 379, ``early`` 313, ``checks`` 25, ``equivalence`` 39,
+       ``routed`` 791, ``scan-shift`` 11, ``flat-timing`` 32,
+       ``clock-reports`` 15, ``ir-top`` 7, ``mutants-bwm_quadrant`` 543
+     - 2,155
+   * - sources
+     - ``designs`` 0, ``function`` 181, ``four-state`` 5,
+       ``mutants-levin_bwm`` 2,284
+     - 2,470
+
+The top's mutation check is still the longest target, and it set mutant 20
+aside by rule. The run is over the 30-minute aim and within the 180-minute
+limit; the same checks run as in the 1.1 rehearsal.

@@ -149,7 +149,7 @@ Figures are from the release 1.2 run R12 (3af8c2d) unless the run column says ot
 | Power at the workload | release 1.2: at most 93.8 mW partition, 398.7 mW top (20% below R10) | partition 67.6 mW (R10 117.2 mW, -42.3%; SRAMs 38.0 mW against 87.9), top 291.3 mW (R10 498.4 mW, -41.6%) ([runs/power.rst](runs/power.rst)) | R12 |
 | Hand-off views against sign-off | reported | setup within 4.3 ps, hold within 1.0 ps at both levels | R12 `make handoff-timing` |
 | Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, `ir` open as a tool row | R12 |
-| CI time | aim 30 minutes | see [runs/ci.rst](runs/ci.rst) | |
+| CI time | aim 30 minutes, at most 180 | 41 min 11 s on the rehearsal at c1fd54a with swap on (40 min 43 s for 1.1) ([runs/ci.rst](runs/ci.rst)) | rehearsal |
 
 Flow figures rest on the typical-only SRAM views and are estimates there.
 Each figure names its run in [runs/runs.rst](runs/runs.rst).
