@@ -141,7 +141,7 @@ Lane input windows (Q13 to Q16)
 -------------------------------
 
 The Q12 miss came from two sources, read on Q12's routed database with the
-flow's timer (``laypnr``, one session a corner and both corners together):
+flow's timer (the place-and-route tool, one session a corner and both corners together):
 
 - The ECO stage read the constraints before any parasitics, so the port
   budgets' reference register was picked on wires without delay. Read
