@@ -18,6 +18,10 @@ VSS at the partitions' centres, against 1.38% and 1.46% by the project's
 own check). Every own check passed in the same run. The design is
 therefore not signed off.
 
+The commits after 3af8c2d up to tag v1.2 add records, documents and the
+layout picture; among the files that the build and the checks read, only
+the renewed ``runs/signoff.csv`` changed, which changes no verdict.
+
 Changes since 1.1:
 
 * every SRAM clock pin is gated by its own port enable through
