@@ -73,9 +73,11 @@ Open at 1.2:
   and the partition's mutant 18, not examined; the hand-made fault of 1.1
   that the bench misses ([runs/mutants.rst](runs/mutants.rst)).
 
-Releases 1.0 and 1.1 are rebuilt from their tags: `git checkout v1.0` or
-`git checkout v1.1`, then `make signoff` (1.1 with its ECO stage). Release
-1.2 is rebuilt from tag v1.2 the same way.
+Releases 1.0 and 1.1 are rebuilt from their tags: `git checkout v1.0`
+(commit d04af99, design d778778) or `git checkout v1.1` (commit 3b49d6a,
+design 87fc97c), then `make signoff` (1.1 with its ECO stage). Release 1.2
+is rebuilt from tag v1.2 (design 3af8c2d) the same way; where a clone
+lacks the tags, the commits serve.
 
 ## Release 1.1
 
