@@ -63,8 +63,18 @@ module bwm_broadcast_sequencer (
   logic        access_pending;
   logic        access_outstanding;
 
+  // An access that has waited one pointer round has seen every port that
+  // was dirty when it arrived sent. Updates then stop until it has gone,
+  // so that ports marked again and again cannot hold it; they are sent
+  // after it.
+  localparam int ROUND_CYCLES = 64;
+
+  logic [6:0]  access_wait;
+  logic        hold_updates;
+
   assign any_dirty = |dirty;
-  assign issue = init_done & dirty[pointer] & ~access_outstanding;
+  assign hold_updates = access_pending & (access_wait == 7'(ROUND_CYCLES));
+  assign issue = init_done & dirty[pointer] & ~access_outstanding & ~hold_updates;
   assign mark_all = mark_pass | (init_done & (|rb_bc_error | |rb_table_error));
 
   always_ff @(posedge clk) begin
@@ -217,7 +227,15 @@ module bwm_broadcast_sequencer (
   logic [63:0] data_s5;
 
   assign quiet = quiet_count == 6'(QUIET_CYCLES);
-  assign send_access = init_done & access_pending & quiet & ~any_dirty;
+  assign send_access = init_done & access_pending & quiet & (~any_dirty | hold_updates);
+
+  always_ff @(posedge clk) begin
+    if (core_reset || !access_pending) begin
+      access_wait <= '0;
+    end else if (init_done && !hold_updates) begin
+      access_wait <= access_wait + 7'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
