@@ -50,18 +50,25 @@ if {!$resets_synchronized} {
     set_input_delay {*}$core -max $lane_input_budget [get_ports {rst_n axi_aresetn}]
     set_input_delay {*}$core -min 0 [get_ports {rst_n axi_aresetn}]
 } else {
-    # Core and AXI resets enter their synchronizers at any time.  The
-    # bound ends at registers, because the bypass gates that shift uses
-    # also join the resets to outputs, which no functional path does.
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}] -to [all_registers -data_pins]
+    # axi_aresetn is synchronous to axi_aclk (Interface, Ports) and takes
+    # the AXI inputs' budget: besides its synchronizer it reaches the
+    # register that holds the AXI port's readies and valids low from the
+    # first axi_aclk edge that samples it low, which the AXI protocol asks
+    # of a slave in reset.
+    set_input_delay {*}$axi -max $axi_budget [get_ports axi_aresetn]
+    set_input_delay {*}$axi -min 0 [get_ports axi_aresetn]
+    # The core reset enters its synchronizer at any time.  The bound ends
+    # at registers, because the bypass gates that shift uses also join the
+    # reset to outputs, which no functional path does.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
     if {![info exists ::layout_reset_hold]} {
         # no hold relation exists for an asynchronous reset
-        set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
+        set_false_path -hold -from [get_ports rst_n]
     } else {
         # The layout stages (layout_reset_hold, set by the flow's setup)
-        # give the resets the early budget that they have in shift, where
-        # they are plain inputs on clk, so that hold repair pads their way
-        # to the synchronizers' first stage, which shift times.
-        set_input_delay {*}$core -min 0 [get_ports {rst_n axi_aresetn}]
+        # give the core reset the early budget that it has in shift, where
+        # it is a plain input on clk, so that hold repair pads its way to
+        # the synchronizer's first stage, which shift times.
+        set_input_delay {*}$core -min 0 [get_ports rst_n]
     }
 }

@@ -1,6 +1,7 @@
 module bwm_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_reset,
+  input  logic        axi_port_reset,
 
   // AXI4-Lite
   input  logic        s_axi_awvalid,
@@ -90,9 +91,17 @@ module bwm_axi_slave (
   state_t      state;
   logic        serving_write;
 
-  assign s_axi_awready = ~axi_reset & ~aw_held;
-  assign s_axi_wready = ~axi_reset & ~w_held;
-  assign s_axi_arready = ~axi_reset & ~ar_held;
+  // The port's readies and valids are low from the first edge that samples
+  // the AXI reset (axi_port_reset), while the slave's state keeps the
+  // synchronized reset.
+  logic        bvalid;
+  logic        rvalid;
+
+  assign s_axi_awready = ~axi_port_reset & ~aw_held;
+  assign s_axi_wready = ~axi_port_reset & ~w_held;
+  assign s_axi_arready = ~axi_port_reset & ~ar_held;
+  assign s_axi_bvalid = ~axi_port_reset & bvalid;
+  assign s_axi_rvalid = ~axi_port_reset & rvalid;
 
   always_ff @(posedge axi_clk) begin
     if (s_axi_awvalid && s_axi_awready) begin
@@ -196,8 +205,8 @@ module bwm_axi_slave (
     if (axi_reset) begin
       state <= IDLE;
       request <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
       serving_write <= 1'b0;
     end else begin
       case (state)
@@ -208,16 +217,16 @@ module bwm_axi_slave (
               state <= CORE_WAIT;
             end else begin
               state <= RESPOND;
-              s_axi_bvalid <= start_write;
-              s_axi_rvalid <= ~start_write;
+              bvalid <= start_write;
+              rvalid <= ~start_write;
             end
           end
         end
         CORE_WAIT: begin
           if (core_not_ready) begin
             state <= RESPOND;
-            s_axi_bvalid <= serving_write;
-            s_axi_rvalid <= ~serving_write;
+            bvalid <= serving_write;
+            rvalid <= ~serving_write;
           end else if (!core_busy) begin
             state <= CORE_ACCESS;
             request <= 1'b1;
@@ -227,15 +236,15 @@ module bwm_axi_slave (
           if (response_done || core_not_ready) begin
             state <= RESPOND;
             request <= 1'b0;
-            s_axi_bvalid <= serving_write;
-            s_axi_rvalid <= ~serving_write;
+            bvalid <= serving_write;
+            rvalid <= ~serving_write;
           end
         end
         default: begin
           if (finish) begin
             state <= IDLE;
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
+            bvalid <= 1'b0;
+            rvalid <= 1'b0;
           end
         end
       endcase

@@ -6,7 +6,8 @@ module bwm_clock_reset (
   output logic axi_clk,
   output logic axi_phase,
   output logic core_reset,
-  output logic axi_reset
+  output logic axi_reset,
+  output logic axi_port_reset
 );
 
   // core reset synchronizer
@@ -65,5 +66,18 @@ module bwm_clock_reset (
   );
 
   assign axi_reset = scan_mode ? ~axi_aresetn : ~axi_sync_n;
+
+  // The AXI port's readies and valids go low from the first axi_clk edge
+  // that samples axi_aresetn low, as the AXI protocol asks of a slave in
+  // reset, and stay low until the synchronized reset ends. axi_aresetn is
+  // synchronous to axi_aclk, so this register samples it directly. It
+  // gates outputs only: every reset of running logic stays on axi_reset.
+  logic axi_reset_sampled;
+
+  always_ff @(posedge axi_clk) begin
+    axi_reset_sampled <= ~axi_aresetn;
+  end
+
+  assign axi_port_reset = axi_reset | axi_reset_sampled;
 
 endmodule

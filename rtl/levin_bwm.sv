@@ -61,6 +61,7 @@ module levin_bwm (
   logic axi_phase;
   logic core_reset;
   logic axi_reset;
+  logic axi_port_reset;
 
   bwm_clock_reset u_clock_reset (
     .clk(clk),
@@ -70,7 +71,8 @@ module levin_bwm (
     .axi_clk(axi_clk),
     .axi_phase(axi_phase),
     .core_reset(core_reset),
-    .axi_reset(axi_reset)
+    .axi_reset(axi_reset),
+    .axi_port_reset(axi_port_reset)
   );
 
   // forwarded from the clock gate output through buffers only
@@ -95,6 +97,7 @@ module levin_bwm (
   bwm_axi_slave u_axi_slave (
     .axi_clk(axi_clk),
     .axi_reset(axi_reset),
+    .axi_port_reset(axi_port_reset),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr[19:2]),

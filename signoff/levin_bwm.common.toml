@@ -27,8 +27,8 @@ reason = "sublink status is asynchronous to clk"
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "axi_aresetn"]
-reason = "both resets enter three-stage synchronizers on their own clocks"
+from = ["rst_n"]
+reason = "the core reset enters a three-stage synchronizer on clk; axi_aresetn is synchronous to axi_aclk and timed on it"
 
 [[crossing]]
 scheme = "other"
