@@ -104,8 +104,9 @@ flat-timing: layout
 	done; done; done; \
 	scripts/pending_or_fail.sh flat_timing:levin_bwm bash -c "exit $$status"
 
-# static IR drop of the top, each partition's current spread along its
-# supply pins, from copies of the final results
+# static IR drop of the top at both grades, each partition's current at
+# its own grade's sign-off figure spread along its supply pins, from copies
+# of the final results
 IR := $(BUILD)/ir
 
 .PHONY: ir-top
@@ -115,12 +116,12 @@ ir-top: layout
 	cp -p $(RESULT_levin_bwm)/final.def $(RESULT_levin_bwm)/final.spef $(IR)/inputs/levin_bwm/
 	cp -p $(BUILD)/bwm_quadrant/bwm_quadrant.lef $(BUILD)/bwm_quadrant/bwm_quadrant_typical.lib $(IR)/inputs/bwm_quadrant/
 	status=0; \
-	for net in VDD VSS; do \
-		IR_NET=$$net IR_INPUTS=$(IR)/inputs IR_OUT=$(IR) \
-			$(PLACE_AND_ROUTE) scripts/ir_top.tcl > $(IR)/ir_top_$$net.log 2>&1; \
-		code=$$?; grep -E '^(ir_top|FAIL |ERROR )' $(IR)/ir_top_$$net.log; \
+	for grade in 1100 1200; do for net in VDD VSS; do \
+		IR_GRADE=$$grade IR_NET=$$net IR_INPUTS=$(IR)/inputs IR_OUT=$(IR)/$$grade \
+			$(PLACE_AND_ROUTE) scripts/ir_top.tcl > $(IR)/ir_top_$${net}_$$grade.log 2>&1; \
+		code=$$?; grep -E '^(ir_top|FAIL |ERROR )' $(IR)/ir_top_$${net}_$$grade.log; \
 		if [ $$code -gt $$status ]; then status=$$code; fi; \
-	done; \
+	done; done; \
 	scripts/pending_or_fail.sh ir_top:levin_bwm bash -c "exit $$status"
 
 define clock_report_rules

@@ -14,6 +14,13 @@ if {[catch {
     if {$net ni {VDD VSS}} {
         error "IR_NET is $net, not VDD or VSS"
     }
+    # The grade sets the top's constraints and the partitions' sign-off row.
+    set grade $::env(IR_GRADE)
+    if {$grade ni {1100 1200}} {
+        error "IR_GRADE is $grade, not 1100 or 1200"
+    }
+    set ::env(SPEED_GRADE) $grade
+    set row_suffix [expr {$grade eq "1100" ? "" : "_$grade"}]
     set inputs build
     if {[info exists ::env(IR_INPUTS)]} {
         set inputs $::env(IR_INPUTS)
@@ -36,20 +43,23 @@ if {[catch {
     }
     file mkdir $out
 
-    # partition power from sign-off
+    # partition power from sign-off at the same grade
     set partition_watts {}
     set csv [open runs/signoff.csv]
     foreach line [split [read $csv] \n] {
         lassign [split $line ,] name key value
-        if {$name in $partitions && $key eq "power_mw"} {
-            dict set partition_watts $name [expr {$value * 1e-3}]
+        foreach partition $partitions {
+            if {$name eq "$partition$row_suffix" && $key eq "power_mw"} {
+                dict set partition_watts $partition [expr {$value * 1e-3}]
+            }
         }
     }
     close $csv
     foreach partition $partitions {
         if {![dict exists $partition_watts $partition]} {
-            error "runs/signoff.csv has no power_mw for $partition"
+            error "runs/signoff.csv has no power_mw for $partition$row_suffix"
         }
+        figure ir_top_partition_power_mw_${net}_$grade [format %.2f [expr {[dict get $partition_watts $partition] * 1e3}]]
     }
 
     # views
@@ -122,12 +132,12 @@ if {[catch {
         set_pdnsim_inst_power -inst [$inst getName] -power $watts -corner typical
         set macro_total [expr {$macro_total + $watts}]
     }
-    figure ir_top_macro_power_mw_$net [format %.1f [expr {$macro_total * 1e3}]]
+    figure ir_top_macro_power_mw_${net}_$grade [format %.1f [expr {$macro_total * 1e3}]]
     with_output_to_variable text {report_power -corner typical}
     if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> cells_total]} {
         error "the timer gave no total power"
     }
-    figure ir_top_cell_power_mw_$net [format %.1f [expr {$cells_total * 1e3}]]
+    figure ir_top_cell_power_mw_${net}_$grade [format %.1f [expr {$cells_total * 1e3}]]
 
     # bump feed points
     set points [exec python3 scripts/bump_sources.py $def]
@@ -146,7 +156,7 @@ if {[catch {
     if {$count == 0} {
         error "no M9 feed point for $net"
     }
-    figure ir_top_sources_$net $count
+    figure ir_top_sources_${net}_$grade $count
 
     # test case edits
     if {[info exists ::env(IR_EDIT)]} {
@@ -168,10 +178,10 @@ if {[catch {
         error "the solver gave no total power"
     }
     set pct [expr {100.0 * $worst / $supply}]
-    figure ir_top_power_mw_$net [format %.1f [expr {$total * 1e3}]]
-    figure ir_top_drop_mv_$net [format %.2f [expr {$worst * 1e3}]]
-    figure ir_top_drop_pct_$net [format %.3f $pct]
-    require ir_top_drop_pct_$net [expr {$pct <= $limit_pct}]
+    figure ir_top_power_mw_${net}_$grade [format %.1f [expr {$total * 1e3}]]
+    figure ir_top_drop_mv_${net}_$grade [format %.2f [expr {$worst * 1e3}]]
+    figure ir_top_drop_pct_${net}_$grade [format %.3f $pct]
+    require ir_top_drop_pct_${net}_$grade [expr {$pct <= $limit_pct}]
 } message]} {
     puts "ERROR ir_top: $message"
     exit 2
