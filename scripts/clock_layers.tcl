@@ -1,7 +1,8 @@
 # usage: tclsh scripts/clock_layers.tcl LEVEL ROUTED_DEF [SETUP]
 # Clock nets above the leaf level must keep at least 90% of their wire on
-# the level's trunk layers.  A leaf net reaches a sink of the tree: a flop,
-# a macro or a clock gate's clock pin.
+# the level's trunk layers.  A leaf net drives sinks of the tree alone:
+# flop, clock gate and macro clock pins.  A net that also drives a buffer
+# is above the leaf level.
 lassign $argv level def_file setup
 if {$setup eq ""} {
     set setup flow/$level/setup.tcl
@@ -76,15 +77,25 @@ while {[gets $channel line] >= 0} {
     if {![string match "*+ USE CLOCK*" $net]} {
         continue
     }
-    set leaf 0
+    # every pin but the driver's output must be a sink of the tree
+    set sinks 0
+    set others 0
     foreach {whole inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} [lindex [split $net +] 0]] {
-        if {[dict exists $masters $inst]} {
-            set master [dict get $masters $inst]
-            if {($pin eq "CLK" && [regexp {^(DFF|SDF|ICG)} $master]) || [regexp {^fake} $master]} {
-                set leaf 1
-            }
+        if {$inst eq "PIN" || $pin in {Y GCLK}} {
+            continue
+        }
+        if {![dict exists $masters $inst]} {
+            puts "ERROR clock net pin ($inst $pin) names no component"
+            exit 2
+        }
+        set master [dict get $masters $inst]
+        if {($pin eq "CLK" && [regexp {^(DFF|SDF|ICG)} $master]) || [regexp {^fake} $master]} {
+            incr sinks
+        } else {
+            incr others
         }
     }
+    set leaf [expr {$sinks > 0 && $others == 0}]
     add_segments $net $leaf
 }
 close $channel
