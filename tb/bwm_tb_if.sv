@@ -6,4 +6,6 @@ interface bwm_tb_if;
   bit rst_req;
   bit axi_rst_req;
   logic irq;
+  logic bvalid;
+  logic rvalid;
 endinterface

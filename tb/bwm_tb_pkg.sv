@@ -156,6 +156,10 @@ package bwm_tb_pkg;
     int port_recip[PORTS];
     int port_weight[PORTS];
 
+    // responses held by the master
+    bit hold_bready;
+    bit hold_rready;
+
     function new(virtual bwm_tb_if vif);
       this.vif = vif;
       period_ns = 0.909;
@@ -176,6 +180,8 @@ package bwm_tb_pkg;
       throughput_verdicts = 0;
       throughput_starved = 0;
       probe_on = 0;
+      hold_bready = 0;
+      hold_rready = 0;
     endfunction
 
     function void finish_run();
@@ -903,6 +909,8 @@ package bwm_tb_pkg;
       traffic_stop();
       throttle_sweep();
       $display("throttle sweep done at time %0d", vif.cycle - base_edge);
+      flap_body();
+      $display("flapping sublink accesses done at time %0d", vif.cycle - base_edge);
       while (vif.cycle < base_edge + AGE_FINAL + 400) begin
         wait_cycles(2000);
         rd_check(REG_TIME);
@@ -1085,10 +1093,74 @@ package bwm_tb_pkg;
       for (int w = 0; w < 8; w++) rd_check(REG_LINK_STATUS + 20'(4 * w));
     endtask
 
+    // A quadrant access and a SCRATCH read behind it while sublink 0 of a
+    // loaded port toggles. The access must not wait for the link to settle.
+    // The sequencer holds it at most 112 cycles (one pointer round, then 48
+    // quiet cycles), and the clock crossing and the round trip add about 30.
+    localparam int FLAP_ACCESS_BOUND = 200;
+
+    task flap_access(int port, int interval, int toggles);
+      axi_req command;
+      axi_req scratch;
+      int command_cycles;
+      int read_cycles;
+      fork
+        for (int i = 0; i < toggles; i++) begin
+          link_set(4 * port, i % 2);
+          wait_cycles(interval);
+        end
+        begin
+          wait_cycles(200);
+          wr(REG_QACC_ADDR, 0);
+          command = new(1, REG_QACC_CMD, 1);
+          command.together = 1;
+          scratch = new(0, REG_SCRATCH, 0);
+          axi_queue.push_back(command);
+          axi_do(scratch);
+          while (!command.done) wait_cycles(1);
+        end
+      join
+      command_cycles = int'(command.t_resp - command.t_issue);
+      read_cycles = int'(scratch.t_resp - scratch.t_issue);
+      $display("sublink 0 of port %0d toggling every %0d cycles: QACC_CMD answered after %0d cycles, SCRATCH read after %0d",
+               port, interval, command_cycles, read_cycles);
+      if (command_cycles > FLAP_ACCESS_BOUND || read_cycles > FLAP_ACCESS_BOUND)
+        fail($sformatf("sublink 0 of port %0d toggling every %0d cycles held QACC_CMD for %0d cycles and the SCRATCH read for %0d, bound %0d",
+                       port, interval, command_cycles, read_cycles, FLAP_ACCESS_BOUND));
+      if (command.resp == RESP_OKAY) while (!command.acc.processed) @(posedge vif.clk);
+      rd_check(REG_QACC_RDATA_LO);
+      rd_check(REG_QACC_RDATA_HI);
+    endtask
+
+    task flap_body();
+      int port;
+      port = 5;
+      for (int l = 0; l < N; l++) begin
+        src[l].random_on = 1;
+        src[l].valid_pct = 25;
+        src[l].flows = {1};
+        src[l].flow_pct = 100;
+        src[l].ports = {port};
+        src[l].port_pct = 100;
+        src[l].len_lo = 24;
+        src[l].len_hi = 200;
+      end
+      wr(REG_SCRATCH, $urandom);
+      flap_access(port, 32, 126);
+      flap_access(port, 8, 100);
+      flap_access(port, 24, 34);
+      wait_cycles(LINK_UPDATE_BOUND + 40);
+      rd_check(REG_PORT_RATE + 20'(4 * port));
+      rd_check(REG_LINK_STATUS + 20'(4 * (4 * port / 32)));
+      traffic_stop();
+      drain();
+    endtask
+
     task test_sublink();
       config_basic(1024, 4096);
       sublink_config();
       sublink_body();
+      flap_body();
     endtask
 
     // register map, passes, and commits against held writes
@@ -1544,6 +1616,30 @@ package bwm_tb_pkg;
         rd_check(REG_QACC_WDATA_LO);
         bucket_read($urandom_range(N - 1), $urandom_range(3));
         wait_cycles($urandom_range(300, 100));
+      end
+
+      // a write response, then a read response, held by the master with its
+      // ready low when a reset starts; the AXI engine checks the outputs
+      // from the second edge of the reset
+      for (int write = 1; write >= 0; write--) begin
+        axi_req held;
+        held = new(write, REG_SCRATCH, write ? $urandom : 0);
+        hold_bready = write;
+        hold_rready = !write;
+        axi_queue.push_back(held);
+        while (!(write ? vif.bvalid : vif.rvalid)) @(posedge vif.axi_aclk);
+        repeat (2) @(posedge vif.axi_aclk);
+        if (held.done) fail($sformatf("SCRATCH %s completed with its ready held low", write ? "write" : "read"));
+        vif.axi_rst_req = 1;
+        @(negedge vif.axi_aclk);
+        #(axi_sample_ns);
+        if (!(write ? vif.bvalid : vif.rvalid)) fail($sformatf("no SCRATCH %s response waiting at the first edge of the AXI reset", write ? "write" : "read"));
+        repeat (16) @(posedge vif.axi_aclk);
+        vif.axi_rst_req = 0;
+        hold_bready = 0;
+        hold_rready = 0;
+        if (!held.aborted) fail($sformatf("held SCRATCH %s was not cut by the AXI reset", write ? "write" : "read"));
+        rd_check(REG_SCRATCH);
       end
 
       // both resets together, released in either order

@@ -96,6 +96,8 @@ module levin_bwm_tb;
   assign tbif.clk = clk;
   assign tbif.axi_aclk = axi_aclk;
   assign tbif.irq = irq;
+  assign tbif.bvalid = s_axi_bvalid;
+  assign tbif.rvalid = s_axi_rvalid;
 
   always @(posedge clk) tbif.cycle <= tbif.cycle + 1;
 
@@ -256,8 +258,10 @@ module levin_bwm_tb;
         s_axi_araddr = rcur.addr;
         s_axi_arprot = 3'($urandom);
       end
-      s_axi_bready = 1'b1;
-      s_axi_rready = 1'b1;
+      // a response held by the master is let go from the second reset edge,
+      // so a valid still high there would complete a handshake
+      s_axi_bready = !bench.hold_bready || axi_reset_count >= 2;
+      s_axi_rready = !bench.hold_rready || axi_reset_count >= 2;
 
       #(bench.axi_sample_ns);
       hs_aw = s_axi_awvalid && s_axi_awready;
@@ -269,9 +273,12 @@ module levin_bwm_tb;
       rresp = s_axi_rresp;
       rdata = s_axi_rdata;
 
-      if (axi_reset_count >= 5 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-        bench.model.mismatch($sformatf("AXI channel active during AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b",
-                                 s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      if (axi_reset_count >= 2 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        bench.model.mismatch($sformatf("AXI channel active at edge %0d of an AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                                 axi_reset_count, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      if (axi_reset_count >= 2 && (hs_aw || hs_w || hs_b || hs_ar || hs_r))
+        bench.model.mismatch($sformatf("handshake at edge %0d of an AXI reset: aw %b w %b b %b ar %b r %b",
+                                 axi_reset_count, hs_aw, hs_w, hs_b, hs_ar, hs_r));
       if (axi_reset_count == 0 && axi_since_release >= 2) begin
         bit write_open;
         bit read_open;
