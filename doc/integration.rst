@@ -400,7 +400,8 @@ configured it:
 2. wait until ``CORE_STATUS`` bit 0 reads 0;
 3. write the group rates (``GROUP_RATE``) and the capacity vectors
    (``CAPV_STAGE`` then ``CAPV_SHADOW_WRITE`` for each group);
-4. write 1 to ``COMMAND`` and wait for ``IRQ_STATUS`` bit 5 (pass done);
+4. write 1 to ``COMMAND`` and wait for ``IRQ_STATUS`` bit 5, or bit 3 or 4
+   if the pass failed (the base rates are then unchanged);
 5. write ``PORT_WEIGHT`` for every egress port;
 6. write the bucket entry (balance, cap, rate) of every flow in use in every
    lane through ``QACC_ADDR``, ``QACC_WDATA_LO``, ``QACC_WDATA_HI`` and

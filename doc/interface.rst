@@ -61,17 +61,24 @@ clocks run during reset. All reset registers and the divider clear are
 driven from the synchronized signals only.
 
 Core reset alone
-   ``ing_ready`` falls at most 8 cycles after ``rst_n`` is sampled low and
-   stays low until the core leaves reset. Descriptors accepted in the 16
-   cycles before ``ing_ready`` falls may get no verdict; every verdict that
-   does appear is correct. All core-domain state (buckets excepted, see
-   below), the live counts, the engine, the sequencer and the quadrants are
-   cleared. AXI accesses to AXI-domain registers work as usual. AXI accesses
-   to core-domain registers complete with SLVERR and have no effect, both
-   during the reset and for an access whose core-side part was in flight
-   when the reset arrived. ``ing_ready`` rises exactly
-   ``RESET_TO_READY`` = 140 cycles after the first edge at which ``rst_n`` is
-   sampled high, in every lane at the same edge.
+   With f the first edge that samples ``rst_n`` low, the first edge that
+   samples ``ing_ready`` low is f + 8 or earlier, and ``ing_ready`` stays
+   low until the core leaves reset. Descriptors accepted in the 16 edges
+   before the first edge that samples ``ing_ready`` low may get no verdict
+   and may lose their ``IRQ_STATUS`` bit 0 and 1 events; every verdict that
+   does appear is correct. The bit 2 to 5 events of a pass or an AXI access
+   that ends after edge f may be lost (a pass ends when ``ENGINE_STATUS``
+   bit 0 falls, an access when its ``s_axi_bvalid`` or ``s_axi_rvalid``
+   rises), and so may bit 2 of a port update that leaves the top at edge
+   f - 6 or later. Every other event of bits 0 to 5 is set. All core-domain
+   state (buckets excepted, see below), the live counts, the engine, the
+   sequencer and the quadrants are cleared. AXI accesses to AXI-domain
+   registers work as usual. AXI accesses to core-domain registers complete
+   with SLVERR and have no effect, both during the reset and for an access
+   whose core-side part was in flight when the reset arrived. With r the
+   first edge that samples ``rst_n`` high, ``ing_ready`` is loaded high at
+   edge r + ``RESET_TO_READY`` = r + 140 in every lane, so edge r + 141 is
+   the first that samples it high.
 
 AXI reset alone
    The AXI slave and AXI-domain registers (``SCRATCH``, ``IRQ_STATUS``,
@@ -94,11 +101,11 @@ entry has cap 0, so its flow rejects every descriptor longer than 0 with
 cause 1, and a zero lane table entry has rate 0, so its port is closed. The
 pass results (base rates) are 0. Every port is dirty when the core leaves
 reset, so the lane tables are rewritten from these values at once. The
-partition's part of ``RESET_TO_READY`` is 134 cycles from the first edge at
-which its ``rst_n`` is sampled high (128 of them initialize its memories),
-and the top's part is 6. The top's core-domain registers answer SLVERR until
-its own initialization (256 cycles) is done, which ``CORE_STATUS`` bit 0
-shows.
+partition loads ``ing_ready`` high at edge p + 134, p being the first edge
+that samples its ``rst_n`` high (128 of the 134 cycles initialize its
+memories), and p = r + 6 at the top. The top's core-domain registers answer
+SLVERR until its own initialization (256 cycles) is done, which
+``CORE_STATUS`` bit 0 shows.
 
 Descriptor lanes
 ----------------
@@ -210,11 +217,15 @@ Time
 ~~~~
 
 Each quadrant counts time in ticks of ``TICK_DIV`` cycles (register
-``TICK_DIV``, 0 meaning 256). The value is taken when the core leaves reset
-and holds until the next core reset. With k0 the edge at which ``ing_ready``
-first rises after a core reset, an operation accepted at edge k has time
-T = floor((k - k0) / TICK_DIV), and its stamp is T mod 65,536. An epoch
-boundary is each multiple of 16,384 ticks.
+``TICK_DIV``, 0 meaning 256). A core reset takes the value that the register
+holds after edge r + 2, r being the first edge that samples ``rst_n`` high.
+A write changes the register at the edge at which its ``s_axi_bvalid``
+rises, so a write whose ``s_axi_bvalid`` rises at edge r + 2 or earlier is
+taken and a later one is not. The value holds until the next core reset.
+With k0 = r + 140, the edge that loads ``ing_ready`` high, an operation
+accepted at edge k has time T = floor((k - k0) / TICK_DIV), and its stamp is
+T mod 65,536. The first operation can be accepted at edge k0 + 1, with
+T = floor(1 / TICK_DIV). An epoch boundary is each multiple of 16,384 ticks.
 
 Bucket entry
 ~~~~~~~~~~~~
@@ -264,19 +275,21 @@ with the lane table entry of p giving live count L and throttle rate R:
 4. Cause 3 if any parity check of the entry or of the lane table entry
    fails; else cause 2 if R = 0 or the throttle flag of p is negative; else
    cause 1 if level < 4n; else admitted.
-5. The entry is written back:
+5. The entry is written back or left alone:
 
-   * admitted: balance = level - 4n, stamp = T;
-   * cause 1 or 2: balance = level, stamp = T;
-   * cause 3 with a bad cap or rate parity: the entry as it was, bad parity
-     kept, and the flow number is latched in the lane's error register
-     (first error kept until read) and ``IRQ_STATUS`` bit 0 is set;
-   * else cause 3 with a bad balance or stamp parity: balance = cap x 16,
-     stamp = T, fresh parity;
-   * else cause 3 from the lane table entry: the entry as it was.
+   * admitted: written with balance = level - 4n, stamp = T;
+   * cause 1 or 2: written with balance = level, stamp = T;
+   * cause 3 with a bad cap or rate parity: not written, so the bad parity
+     stays and T_last does not change; the flow number is latched in the
+     lane's error register (first error kept until read) and
+     ``IRQ_STATUS`` bit 0 is set;
+   * else cause 3 with a bad balance or stamp parity: written with
+     balance = cap x 16, stamp = T;
+   * else cause 3 from the lane table entry: not written, and T_last does
+     not change.
 
    Cap and rate are never changed by a descriptor. Parity is generated
-   afresh for every field that is written, except where stated.
+   afresh for every field that is written.
 
 Software access to a bucket entry takes a slot of the lane as described
 under ``QACC_CMD``. A software write replaces the whole entry (balance, cap,
@@ -368,7 +381,8 @@ has a 16-bit rate r(g) in the group rate memory.
 A commit (``COMMAND`` = 1) makes a pass over g = 0 to 255 that copies each
 shadow word and its parity into the active copy and accumulates
 acc(p) = sum of s(g,p) x r(g). A recompute (``COMMAND`` = 2) makes the same
-pass over the active copy. At the end of the pass, if no parity check failed,
+pass over the active copy without writing it, so only a commit writes the
+active copy. At the end of the pass, if no parity check failed,
 each base rate becomes min(65,535, floor(acc(p) / 4)) and every port is
 marked dirty, and ``IRQ_STATUS`` bit 5 is set. If a capacity vector word
 or a group rate word failed its check, the base rates are left as they were,
@@ -385,11 +399,18 @@ AXI4-Lite registers
 -------------------
 
 The slave has a 20-bit address and 32-bit data, serves one access at a time
-and serves a write first when a read and a write are both waiting. Write
-strobes are ignored (every write is a full word). Responses are OKAY,
-SLVERR (core-domain access during core reset, or a quadrant access whose
-broadcast word failed parity) or DECERR (unmapped address; a write has no
-effect, a read returns 0).
+and serves a write first when a read and a write are both waiting. A write
+waits from the acceptance of its address or its data. Write strobes are
+ignored (every write is a full word). Responses are OKAY, SLVERR
+(core-domain access during core reset, or a quadrant access whose broadcast
+word failed parity) or DECERR (unmapped address, also during a core reset;
+a write has no effect, a read returns 0).
+
+Address bits 1:0 are ignored. Bits that a register or read-back format does
+not name read 0 and are ignored on write (among them the throttle read's
+bits 31:27 and 63:48, and the lane error register's bits 7:0 while bit 8 is
+0). A read of a WO register returns 0, and a write to an RO register has no
+effect.
 
 AXI domain
 ~~~~~~~~~~
@@ -420,7 +441,8 @@ These work during a core reset.
      - W1C
      - 0
      - bit 0 bucket cap or rate parity, 1 lane table parity, 2 broadcast
-       parity, 3 capacity vector parity, 4 group rate parity, 5 pass done,
+       parity, 3 capacity vector parity, 4 group rate parity, 5 pass done
+       without a parity error,
        6 sublink change, 7 sublink loss (see `Sublinks, interrupt and error
        outputs`_); every bit is cleared by writing 1 to it and by an AXI
        reset
@@ -433,12 +455,14 @@ These work during a core reset.
      - ``TICK_DIV``
      - RW
      - 16
-     - bits 7:0, cycles a tick (0 = 256), taken at the end of a core reset
+     - bits 7:0, cycles a tick (0 = 256), taken by a core reset as given
+       under `Time`_
    * - 0x00014
      - ``CORE_STATUS``
      - RO
      - 
-     - bit 0 core in reset
+     - bit 0 core in reset or initializing; after a core reset it reads 0
+       in every read whose ``s_axi_rvalid`` rises at edge r + 261 or later
 
 Core domain
 ~~~~~~~~~~~
@@ -463,8 +487,8 @@ Core domain
      - RW
      - bit 0 flip the parity of the next broadcast word to the quadrant in
        bits 9:8; bit 1 flip the parity of the next shadow write; bit 2 of the
-       next active write; bit 3 of the next group rate write. A bit clears
-       when used.
+       next active write, which waits for a commit; bit 3 of the next group
+       rate write. A bit clears when used.
    * - 0x0010C
      - ``ERR_CLEAR``
      - WO
@@ -558,9 +582,14 @@ Quadrant access targets (``QACC_ADDR`` bits 14:12):
      - 0
      - bit 0 = 1 flips the parity of the lane's next lane table write
 
-A bucket or lane table access takes one slot of the lane: ``ing_ready`` of that lane is
-low in exactly one cycle, and the access is ordered after every descriptor
-accepted before that edge and before every descriptor accepted after it.
+Targets 1 and 2 take the index modulo 64, and targets 5 to 7 read 0 and
+ignore writes. Other ``QACC_CMD`` values are ignored.
+
+A bucket access or a lane table read takes one slot of the lane:
+``ing_ready`` of that lane is low in exactly one cycle, and the access is
+ordered after every descriptor accepted before that edge and before every
+descriptor accepted after it. A write to target 1 and every access to
+targets 2 to 4 take no slot.
 
 Accesses that meet on one resource
 ----------------------------------

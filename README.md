@@ -190,7 +190,7 @@ depend on the clock is given once. Figures are from the release 1.3 run R13
 | Partition starting utilization | 62% | 61.98% at the floorplan | same | 61.99% |
 | Latency, accept to verdict | at most 10 cycles | 8 cycles | 8 cycles | 8 |
 | Lane throughput | 100% | 100% | 100% | 100% |
-| Throttle update after a sublink loss | at most 600 cycles | 78 cycles | 81 cycles | 81 |
+| Throttle update after a sublink loss | at most 600 cycles | 78 cycles in the one measured case; derived bound 88 cycles (specification, Update time) | 81 cycles in the one measured case | 81 (one case) |
 | Max transition, aged | 150 ps data, 70 ps clock | electrical passes at both levels; largest register clock slew at SS aged 49.7 ps (partition), 46.2 ps (top) | same | 54.2, 51.5 ps |
 | Clock skew, insertion delay at SS | reported | partition 52.2 ps, 285.0 ps; top 49.2 ps, 426.9 ps on `clk` | same | 51.6, 269.7; 53.5, 406.6 ps |
 | Clock trunk wire on M5-M6 / M6-M7 | at least 90% | 96.6% / 97.4% | same | 95.6% / 97.4% |
