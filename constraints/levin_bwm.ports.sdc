@@ -50,11 +50,11 @@ if {!$resets_synchronized} {
     set_input_delay {*}$core -max $lane_input_budget [get_ports {rst_n axi_aresetn}]
     set_input_delay {*}$core -min 0 [get_ports {rst_n axi_aresetn}]
 } else {
-    # axi_aresetn is synchronous to axi_aclk (Interface, Ports) and takes
-    # the AXI inputs' budget: besides its synchronizer it reaches the
-    # register that holds the AXI port's readies and valids low from the
-    # first axi_aclk edge that samples it low, which the AXI protocol asks
-    # of a slave in reset.
+    # axi_aresetn is synchronous to axi_aclk (Interface, "Clocks and
+    # resets") and takes the AXI inputs' budget.  Besides its synchronizer
+    # it reaches the register that holds the AXI port's readies and valids
+    # low from the first axi_aclk edge that samples it low, which the AXI
+    # protocol asks of a slave in reset.
     set_input_delay {*}$axi -max $axi_budget [get_ports axi_aresetn]
     set_input_delay {*}$axi -min 0 [get_ports axi_aresetn]
     # The core reset enters its synchronizer at any time.  The bound ends

@@ -216,7 +216,7 @@ registers, so the insertion delay given under `Clocks`_ lies between the
      - ``clk``
      -
      - 360 ps, hold 0 ps
-   * - ``s_axi_*`` inputs
+   * - ``s_axi_*`` inputs, ``axi_aresetn``
      - ``axi_aclk``
      - 0.9 ns, 0 ns
      -
@@ -232,9 +232,13 @@ registers, so the insertion delay given under `Clocks`_ lies between the
      - none
      - at most 0.909 ns from the pin to the first synchronizer stage
      -
-   * - ``rst_n``, ``axi_aresetn``
+   * - ``rst_n``
      - none in functional use, ``clk`` in shift
-     - at most 0.909 ns to the synchronizers, and 410 ps, 0 ps in shift
+     - at most 0.909 ns to the synchronizer, and 410 ps, 0 ps in shift
+     -
+   * - ``axi_aresetn`` in shift
+     - ``clk``
+     - 410 ps, 0 ps
      -
 
 An output's hold figure is the hold time that the receiver may require.

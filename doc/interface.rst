@@ -58,7 +58,8 @@ periods may be stretched to 4 by the clear at the start of the core reset.
 
 Both resets are synchronized in assertion and in release, because both
 clocks run during reset. All reset registers and the divider clear are
-driven from the synchronized signals only.
+driven from the synchronized signals only. The AXI port's handshake outputs
+also follow ``axi_aresetn`` directly, as given under AXI reset alone.
 
 Core reset alone
    With f the first edge that samples ``rst_n`` low, the first edge that
@@ -84,7 +85,8 @@ AXI reset alone
    The AXI slave and AXI-domain registers (``SCRATCH``, ``IRQ_STATUS``,
    ``IRQ_ENABLE``, ``TICK_DIV``) return to their reset values and no AXI
    channel accepts a transfer (``s_axi_awready``, ``s_axi_wready``,
-   ``s_axi_arready`` low, ``s_axi_bvalid``, ``s_axi_rvalid`` low) until the
+   ``s_axi_arready`` low, ``s_axi_bvalid``, ``s_axi_rvalid`` low) from the
+   edge after the first edge that samples ``axi_aresetn`` low until the
    reset ends. Admission and the broadcast go on undisturbed. A core-side
    request in flight completes in the core and its response is dropped.
    An access may start in the first ``axi_aclk`` cycle after
@@ -519,7 +521,8 @@ Core domain
      - ``QACC_CMD``
      - WO
      - 1 read, 2 write; the response is given when the quadrant has done
-       the access
+       the access, within 200 ``clk`` cycles of the write's acceptance
+       whatever the sublinks do
    * - 0x00310
      - ``QACC_RDATA_LO``
      - RO

@@ -416,10 +416,16 @@ where L = 3 uses floor(recip x 43,691 / 2^17), which equals floor(recip / 3)
 for every 16-bit value, and the result saturates at 65,535. The word then
 passes one output register, where its parity is made.
 
-A software access to a quadrant uses the same bus. It is sent only when no
-port is dirty and 48 cycles after the last update, so that every error
-report of an earlier update is back before it. While it is outstanding the
-sequencer sends nothing, and only one access is outstanding at a time.
+A software access to a quadrant uses the same bus. It is sent when no port
+is dirty and 48 cycles after the last update, so that every error report of
+an earlier update is back before it. A sublink that keeps changing keeps
+marking its port dirty, so an access that has waited 64 cycles, by which
+the pointer has sent every port that was dirty when it arrived, stops the
+updates. The sequencer then sends it once 48 cycles have passed since the
+last update, and sends the ports marked meanwhile after it. An access is
+therefore sent at most 112 cycles after it arrives, whatever the sublinks
+do. While it is outstanding the sequencer sends nothing, and only one access
+is outstanding at a time.
 
 Register stages
 ~~~~~~~~~~~~~~~
@@ -462,9 +468,12 @@ derived below, against the specification's 600 cycles.
      - A
 
 The transport and write take 5 cycles against the 12 of ``BROADCAST_TO_USE``.
-The bound holds while A stays below 512 cycles. A bucket access or lane table
-read passes the same stages, one lane slot, six lane stages and the
-read-back stages, under 20 cycles by count of registers. A pass in progress
+A bucket access or lane table read passes the same stages, one lane slot,
+six lane stages and the read-back stages, under 20 cycles by count of
+registers. An access stops the updates for at most the last 48 cycles of
+its wait and while it is outstanding, so A is under 70 cycles and the bound
+is under 160 cycles. The next access stops nothing in its first 64 cycles,
+in which the pointer sends every port marked during the one before. A pass in progress
 adds nothing, since the sequencer does not wait for it, and the pass's own
 end marks every port dirty again.
 
@@ -504,7 +513,9 @@ clocks run during reset. The core reset passes a three-stage synchronizer on
 ``clk`` and one more register, so the core sees it four edges after the
 first edge that samples ``rst_n`` low. The AXI reset passes a three-stage
 synchronizer on ``axi_clk``. Every synchronous reset and the divider clear
-are driven from the synchronized signals only. Registers use synchronous
+are driven from the synchronized signals only; the register that holds the
+AXI port's handshake outputs low samples ``axi_aresetn`` directly and resets
+nothing. Registers use synchronous
 resets, because ASAP7 has no scan flop with an asynchronous reset.
 
 The divider runs through every reset. In the first two cycles of each core
@@ -522,9 +533,13 @@ that was waiting for the core then completes with SLVERR in the following
 ``axi_clk`` cycles. These chains take about 12 ``clk`` cycles, and the
 minimum of 32 covers them more than twice, the pin's asynchronous sampling
 included.
-The AXI reset takes three ``axi_clk`` edges to assert and one more to clear
-the slave, and the minimum of 16 ``axi_clk`` cycles covers that with
-margin. A core request that was in flight at an AXI reset runs to its end in
+The AXI port's readies and valids are held low from the first ``axi_clk``
+edge that samples ``axi_aresetn`` low, by a register that samples the pin
+directly (the pin is synchronous to ``axi_aclk``), as the AXI protocol asks
+of a slave in reset. The slave's own state takes the reset through the
+synchronizer, three ``axi_clk`` edges to assert and one more to clear, and
+the outputs stay low until the synchronized reset ends. The minimum of 16
+``axi_clk`` cycles covers that with margin. A core request that was in flight at an AXI reset runs to its end in
 the core, and the first core-domain access after the reset waits until it
 has.
 
