@@ -85,7 +85,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # the release and the commit that the views were built from
-RELEASE := 1.3
+RELEASE := 1.4
 RELEASE_COMMIT = $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
 
 .PHONY: handoff
