@@ -93,6 +93,11 @@ endef
 block_views = $(foreach block,$(HARDENED_$(1)),$(BUILD)/$(block)/$(block).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib $(BUILD)/$(block)/$(block)_$(corner).latency))
 
+# what the top's ECO stage times flat: the partitions' final results
+# (netlist and parasitics beside the database), and its own scripts for that
+block_results = $(if $(HARDENED_$(1)),flow/$(1)/hold_trim.tcl flow/$(1)/flat_paths.tcl \
+	$(foreach block,$(HARDENED_$(1)),$(BUILD)/$(block)/eco.odb))
+
 define level_rules
 $(call synthesis_rules,$(1))
 $(call stage_rules,$(1),floorplan,$(BUILD)/$(1)/synth.v $(call block_views,$(1)))
@@ -100,7 +105,7 @@ $(call stage_rules,$(1),pdn,$(BUILD)/$(1)/floorplan.odb $(call block_views,$(1))
 $(call stage_rules,$(1),place,$(BUILD)/$(1)/pdn.odb $(call block_views,$(1)))
 $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb $(call block_views,$(1)))
 $(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb $(call block_views,$(1)))
-$(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb $(call block_views,$(1)))
+$(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb $(call block_views,$(1)) $(call block_results,$(1)))
 
 .PHONY: check-$(1) picture-$(1) clock-layers-$(1)
 clock-layers-$(1): $(BUILD)/$(1)/eco.odb

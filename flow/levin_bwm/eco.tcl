@@ -1,5 +1,6 @@
 source flow/lib.tcl
 source flow/levin_bwm/setup.tcl
+source flow/levin_bwm/hold_trim.tcl
 open_stage route
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -16,7 +17,7 @@ remove_fillers
 global_route -start_incremental
 
 # partition clock pins on extracted wires
-balance_partition_clocks $blocks $balance_buffer $balance_step $balance_limit 0
+balance_partition_clocks $blocks $balance_buffer $balance_step $balance_limit 0 1
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
@@ -45,4 +46,26 @@ write_def $build/final.def
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+
+# hold buffers that flat setup cannot afford, judged on this result
+set trimmed [flat_hold_trim]
+if {[llength $trimmed]} {
+    foreach name $trimmed {
+        if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+            error "hold trim: no instance $name"
+        }
+    }
+    remove_fillers
+    global_route -start_incremental
+    remove_buffers $trimmed
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/eco.drc.txt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+    filler_placement [filler_cells]
+    global_connect
+    save_stage eco def verilog
+    write_def $build/final.def
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $build/final.spef
+    read_spef $build/final.spef
+}
 report_stage eco
