@@ -202,3 +202,35 @@ with the cause given above; both stand under the ``tool:`` rows of
 at 0.453% (1.1 GHz) and 0.495% (1.2 GHz). ``make ir-top``, with the
 1.2 GHz constraints, read 1.311% on VDD and 1.671% on VSS at 318.0 mW,
 under the 3% end to end.
+
+Release 1.4 run (R14)
+---------------------
+
+``make ir-top`` now takes each grade's partition power row of
+``runs/signoff.csv`` and the top's constraints of the same grade
+(``IR_GRADE``); before, the 1.2 GHz figure took the 1.1 GHz partition row,
+so it was low. In R14 it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Partition power (row)
+     - Power in the solver
+     - VDD
+     - VSS
+   * - 1.1 GHz
+     - 69.87 mW
+     - 324.0 mW
+     - 1.256%
+     - 1.443%
+   * - 1.2 GHz
+     - 74.71 mW
+     - 347.0 mW
+     - 1.370%
+     - 1.571%
+
+With the partition's own 0.453% and 0.495%, the end-to-end figures are
+1.71% / 1.90% at 1.1 GHz and 1.87% / 2.07% at 1.2 GHz against 3%. The
+sign-off command's check (version 1.6d) of the top read 5.256% on VDD and 4.417% on VSS at 1.1 GHz and 5.620% and 4.723% at 1.2 GHz (36.8 and 39.3 mV at the middle of ``u_quadrant0``; each partition counted with its own run's 69.87 or 74.71 mW), with the
+cause given above; both stand under the ``tool:`` rows.

@@ -454,3 +454,11 @@ their reset, is of the kind of 94 and 100 above: equivalent on every
 defined output by "Age flags at reset", not proved by the check. Top at
 1.1 GHz: 29 of 30 and 20 of 20 (mutant 20 set aside by rule), survivor 6,
 the recompute engine's phase inverted, open as before. Top at 1.2 GHz: the same draw and verdicts, 29 of 30 and 20 of 20, survivor 6.
+
+Release 1.4 run (R14)
+---------------------
+
+The top's mutation check on the release 1.4 RTL, with the two new tests,
+caught 29 of 30 and 20 of 20 control mutants at both grades; the survivor
+is mutant 6, as before. The partition's check gave 28 of 30 and 17 of 20,
+as in R13.

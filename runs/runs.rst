@@ -412,6 +412,36 @@ written by ``make picture-LEVEL`` from the placed layouts of run P2.
      - 0
      - 75,663 / 55,862 placed cells
      - 10,586.2 / 7,920.3
+   * - L1 (ee37b24 design, c02939b)
+     - top
+     - make layout on the release 1.4 RTL and constraints; sign-off slack +52.1 / +10.1 at 1.1 / 1.2 GHz, hold +13.3, electrical and crossings pass; flat timing -19.7 setup at 1.2 GHz (55 endpoints), +22.3 at 1.1 GHz (runs/access_and_axi_reset.rst)
+     - -3.8 (flow)
+     - -3.8 (flow)
+     - +13.3 (sign-off)
+     - 0
+     - 0
+     - not read
+     - 5,130.1 (synthesis)
+   * - L2 (aef4908)
+     - top
+     - L1's RTL; ECO stage balances partition clocks both ways and trims 34 hold buffers by flat timing; sign-off slack +53.2 / +11.2, hold +13.3, electrical passes; flat timing +56.8 / +8.6 setup, +11.7 hold
+     - +23.9 (flow)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0
+     - 57,714 placed instances
+     - 5,130.1 (synthesis)
+   * - R14 (aef4908, release 1.4 run)
+     - both
+     - make signoff from a clean clone, four configurations: partition SIGNOFF PASS at 1.1 and 1.2 GHz, top SIGNOFF OPEN (ir tool rows) at both; 123 minutes
+     - +51.0 / +9.0 partition, +53.2 / +11.2 top (1.1 / 1.2 GHz)
+     - 0
+     - +11.2 / +13.3
+     - layouts of L2, byte for byte
+     - 0
+     - 75,663 / 57,714 placed cells
+     - 10,586.2 / 8,215.8
    * - E1 (8e91ba9, eco_try3)
      - top
      - release 1.1 ECO on R9's routed top, sign-off checks but DRC, LVS, IR, power and function
@@ -451,3 +481,4 @@ Records
    power
    power_closure
    speed_grade
+   access_and_axi_reset

@@ -683,3 +683,93 @@ and 1.671% on VSS at 318.0 mW, read with the 1.2 GHz constraints).
 The SLVT share rose from 2.5% and 1.7% in R12 because repair at 0.833 ns
 keeps more SLVT cells on the lane, refill and tagger paths; it stays far
 under 35%.
+
+Release 1.4 run (R14)
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=7`` ran once on a clean
+clone of aef4908 with an empty build folder and a 32 GB swap file. It built
+both levels anew to GDS (the layouts of L2 in the record "Quadrant access
+and AXI reset outputs", byte for byte), ran the partition's whole sign-off
+at both grades side by side beside the project's own checks, then the
+top's at 1.1 GHz and at 1.2 GHz. The sign-off part ended after 6,906 s,
+and the whole command after 7,401 s (123 minutes), with every part at
+status 0. An earlier run on c02939b was stopped after the top's 1.1 GHz
+run, because its own checks had failed on flat timing (same record).
+
+Partition at 1.1 GHz and at 1.2 GHz: SIGNOFF PASS, 28 checks each, with
+every figure of R13 (setup +51.0 / +9.0 ps, hold +11.2 ps, power 69.87 /
+74.71 mW, IR 0.453 / 0.495%, mutants 28 of 30 and 17 of 20, coverage 100%
+and 99.286%)::
+
+    SIGNOFF PASS bwm_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bwm_quadrant_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top at 1.1 GHz (``levin_bwm``)::
+
+    PASS  slack        36 of 36 items passed, 275 s
+    PASS  power        3 of 3 items passed, 1109 s
+    OPEN  ir           0 of 2 items passed, 1338 s
+            fail drop/VDD: 5.2559 % (at most 2), 36.8 mV at u_quadrant0 (106.827, 445.341) [open: tool: ...]
+            fail drop/VSS: 4.417 % (at most 2), 30.9 mV at u_quadrant3 (106.827, 58.635) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 2388 s
+    PASS  drc          3 of 3 items passed, 2455 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN levin_bwm (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top at 1.2 GHz (``levin_bwm_1200``)::
+
+    PASS  slack        36 of 36 items passed, 324 s
+    PASS  power        3 of 3 items passed, 1273 s
+    OPEN  ir           0 of 2 items passed, 1540 s
+            fail drop/VDD: 5.6199 % (at most 2), 39.3 mV at u_quadrant0 (106.827, 445.341) [open: tool: ...]
+            fail drop/VSS: 4.7229 % (at most 2), 33.1 mV at u_quadrant3 (106.827, 58.635) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 2652 s
+    PASS  mutants      2 of 2 items passed, 2690 s
+    SIGNOFF OPEN levin_bwm_1200 (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - R13
+     - R14
+   * - setup at SS aged, 1.1 / 1.2 GHz
+     - +65.6 / +23.6 ps
+     - +53.2 / +11.2 ps
+   * - hold
+     - +11.4 ps
+     - +13.3 ps
+   * - flat setup, 1.1 / 1.2 GHz
+     - +42.3 / +0.3 ps
+     - +56.8 / +8.6 ps
+   * - flat hold
+     - +11.7 ps
+     - +11.7 ps
+   * - power, 1.1 / 1.2 GHz
+     - 300.1 / 320.7 mW
+     - 300.1 / 320.7 mW
+   * - synthesized cells, placed cells
+     - 31,748, 55,862
+     - 31,930, 57,714
+   * - mutants, coverage
+     - 29 / 20, 100% / 98.84%
+     - 29 / 20, 100% / 99.08%
+
+The top's sign-off setup fell by 12.4 ps at both grades. In R13 the
+partitions' registers stood behind the top's mean, which the top's timing
+counts from, so the port paths into the partitions read better there than
+in flat timing; with the partitions balanced both ways they read alike,
+and the worst top path at 1.2 GHz (+11.2 ps) now runs from ``ing_desc``
+into a partition pin. Flat timing, which times the block as a chip sees
+it, rose at both grades.
+
+Own checks in the same run: the seven four-state runs, the floorplan and
+scan checks (partition 68,123 placed cells, SLVT 4.6%; top 44,090 cells,
+SLVT 4.7%, widest channel 10.24 um), the clock-layer check (91.3% and
+94.0%), the scan shift through 13 chains a partition and 10 at the top,
+flat timing, the clock reports (top skew 39.1 ps at SS aged, mean insertion
+480.9 ps; partition 52.2 ps, 285.0 ps) and ``make ir-top`` (1.256% / 1.443%
+at 1.1 GHz, 1.370% / 1.571% at 1.2 GHz). The hand-off (``make handoff``,
+``make handoff-timing``) was not run for 1.4.
