@@ -34,15 +34,18 @@ hold, and the hand-off's views time both levels within 4.3 ps of sign-off's
 setup and 1.0 ps of its hold. The sections below give the figures of 1.1
 and 1.0 unless they name R12.
 
-Release 1.3 (release notes) rests on the release run R13, one ``make
-signoff`` on a clean clone of e3acfcc, which signs off one layout per level
+Release 1.4 (release notes) rests on the release run R14, one ``make
+signoff`` on a clean clone of aef4908, which signs off one layout per level
 at 1.1 GHz and at 1.2 GHz (Speed grades): the partition ends SIGNOFF PASS
-at both grades, and the top SIGNOFF OPEN at both grades on the same IR item (5.255% and 5.619% on ``VDD`` by the sign-off command; 1.311% and 1.671% by ``make ir-top`` at the 1.2 GHz constraints). The outline is 213.6 x
-503.8 um (107,628 um²). In R13 the block draws 300.1 mW at 1.1 GHz and
-320.7 mW at 1.2 GHz; setup is +51.0 and +9.0 ps (partition) and
-+65.6 ps / +23.6 ps (top) at SS aged, hold +11.2 and +11.4 ps at FF fresh, and
-flat timing +42.3 and +0.3 ps setup and +11.7 ps hold. The sections below
-give the figures of 1.2, 1.1 and 1.0 unless they name R13.
+at both grades, and the top SIGNOFF OPEN at both grades on the same IR item
+(5.256% and 5.620% on ``VDD`` by the sign-off command; 1.256% and 1.370% by
+``make ir-top``). The outline is 213.6 x 503.8 um (107,628 um²). In R14 the
+block draws 300.1 mW at 1.1 GHz and 320.7 mW at 1.2 GHz; setup is +51.0
+and +9.0 ps (partition) and +53.2 ps / +11.2 ps (top) at SS aged, hold
++11.2 and +13.3 ps at FF fresh, and flat timing +56.8 and +8.6 ps setup and
++11.7 ps hold. In functional use ``axi_aresetn`` is timed as an AXI input
+on ``axi_aclk`` (Port budgets). The sections below give the figures of 1.3,
+1.2, 1.1 and 1.0 unless they name R14.
 
 The final layouts of R9 are byte for byte those of R8b, which differ from
 R7 only in the partition's timing views and the top's ECO (record "Sixth

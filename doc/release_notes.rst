@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of the top and keeps the function, register
+map (``ID`` 0x4C420101), outline, layers, grades and partition of release
+1.3. The partition is built from the sources of 1.3 and its sign-off
+figures are those of R13; the top is laid out anew.
+
+Its figures come from the release run R14, one ``make signoff`` on a clean
+clone of commit aef4908 with an empty build folder, which took 123
+minutes. The partition says SIGNOFF PASS at both grades (28 checks
+each). The top says SIGNOFF OPEN at both grades: 28 checks pass, and the
+``ir`` check stays open under its ``tool:`` rows (5.256% and 5.620% of drop
+on VDD, 4.417% and 4.723% on VSS, against 1.256% / 1.443% and 1.370% /
+1.571% by the project's own check). Every own check passed in the same run.
+The design is therefore not signed off.
+
+Changes since 1.3:
+
+* a quadrant access that has waited 64 cycles stops the broadcast's port
+  updates until it has been sent, so a sublink that keeps changing no
+  longer holds it and the AXI accesses behind it; ``QACC_CMD`` is answered
+  within 200 ``clk`` cycles (Interface), and the update time bound is under
+  160 cycles with an access (Specification, "Update time");
+* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+  and ``s_axi_rvalid`` are low from the edge after the first edge that
+  samples ``axi_aresetn`` low, through a register that samples the pin;
+  in functional use ``axi_aresetn`` is timed as an AXI input on
+  ``axi_aclk``;
+* the top's ECO stage takes a delay buffer off a partition clock pin that
+  extraction leaves late, and takes out hold buffers that flat setup at
+  1.2 GHz cannot afford (Specification, "Hold buffer trim");
+* ``make ir-top`` solves both grades, each with its own partition power,
+  and the clock layer check counts a net as a leaf only when every sink on
+  it is a flop, gate or macro clock pin;
+* the testbench checks a quadrant access beside a toggling sublink and the
+  AXI outputs from the second edge of every AXI reset;
+* the hand-off manifest names release 1.4.
+
+Main figures of R14 (1.1 / 1.2 GHz): setup +51.0 / +9.0 ps in the
+partition and +53.2 / +11.2 ps at the top at SS aged; hold +11.2 and
++13.3 ps at FF fresh; flat timing +56.8 / +8.6 ps setup and +11.7 ps hold;
+power 69.9 / 74.7 mW a partition and 300.1 / 320.7 mW at the top; SLVT
+4.6% and 4.7% of the placed layouts' cells; clock trunk wire 91.3% on M5-M6
+and 94.0% on M6-M7. Mutants: partition 28 of 30 and 17 of 20, top 29 of 30
+and 20 of 20. Coverage: partition 100% of lines and 99.29% of branches, top
+100% and 99.08% (record "Sign-off runs", section "Release 1.4 run
+(R14)").
+
+Open items of 1.4:
+
+* ``levin_bwm:ir:drop/*`` and ``levin_bwm_1200:ir:drop/*``: the sign-off
+  command's IR figure, as in 1.0 to 1.3.
+* Flat timing at 1.2 GHz: +8.6 ps against the aim of +10 ps, on a path
+  inside the partition.
+* The hand-off's timing of the top: setup up to 12.0 ps (``func``) and 26.9 ps
+  (``shift``) below sign-off's in R13, not traced; ``make handoff`` and
+  ``make handoff-timing`` were not run for 1.4.
+* Mutation survivors: top 6; partition 3, 18, 94, 100 and 111 (record
+  "Mutation runs").
+
 Release 1.3
 -----------
 

@@ -1016,5 +1016,21 @@ Partition clock pins
 The top's tree step balances each partition's ``clk`` pin on placement
 estimates. On M6 and M7 the routed clock wires to two of the partitions
 came out faster, and their registers stood 41 ps ahead of the top's mean.
-The ECO stage therefore balances the pins again on extracted wires, by the
-same rule, before its repair.
+The ECO stage therefore balances the pins again on extracted wires, before
+its repair, and also takes one delay buffer off a pin whose partition
+stands more than half a buffer behind the top's mean. A partition left
+behind the mean makes the top's timing, whose mean counts only the top's
+registers, read setup into the partition better and hold worse than flat
+timing of the whole block, and the top's hold repair then pads port paths
+into the partition beyond what flat setup at 1.2 GHz allows.
+
+Hold buffer trim
+~~~~~~~~~~~~~~~~
+
+After its routing, the top's ECO stage times its result flat with the
+partitions' netlists and parasitics, one corner a session, and takes out
+the top's hold buffers on setup paths under +10 ps (flat) or +35 ps (its
+own reading, which is up to 22 ps better than sign-off on these port
+paths). A buffer comes out only while flat hold at FF fresh and at SS aged
+keeps 15 ps and the hold that the stage reads through the partitions'
+views keeps 8 ps. The changed nets are routed again in the same stage.
