@@ -171,3 +171,15 @@ timing), and the sources lane about 180 s (the second function pass), so
 CI is expected near 48 minutes. No 1.3 rehearsal was run: the machine ran
 the release run R13 in that time, and the CI run of the landing gives the
 first measured time.
+
+Release 1.4 rehearsal
+~~~~~~~~~~~~~~~~~~~~~
+
+``env HOME= bash .ci/run`` on a clean clone of aef4908 passed after 2,673 s
+(44 min 33 s), both lanes at status 0. The flow lane's targets took:
+layout 414 s, early 307 s, checks 29 s, equivalence 39 s, routed 1,284 s,
+scan-shift 9 s, flat-timing 48 s, clock-reports 13 s, ir-top 12 s (both
+grades) and mutants-bwm_quadrant 518 s. The sources lane: designs 0 s,
+function 324 s, four-state 4 s and mutants-levin_bwm 2,146 s, which sets
+the total. The CI run of the 1.3 landing took 2,440 s. The time misses the
+30-minute aim and stays under 180 minutes.

@@ -43,7 +43,7 @@ so a figure that does not depend on the clock is given once.
 | Mutants | 26 of 30, 14 of 20 control | partition 28 / 17, top 29 / 20 | same draw |
 | Power at the workload | at most 93.8 mW partition, 398.7 mW top | partition 74.7 mW, top 320.7 mW | partition 69.9 mW, top 300.1 mW |
 | Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN (`ir` tool rows) | partition SIGNOFF PASS; top SIGNOFF OPEN (`ir` tool rows) |
-| CI time | aim 30 minutes, at most 180 | @@CI | |
+| CI time | aim 30 minutes, at most 180 | 44 min 33 s, passed (rehearsal on aef4908; [runs/ci.rst](runs/ci.rst)) | |
 
 Flow figures rest on the typical-only SRAM views and are estimates there.
 Each figure names its run in [runs/runs.rst](runs/runs.rst); the release
